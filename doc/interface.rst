@@ -1,0 +1,505 @@
+Interface
+=========
+
+Honolulu-PBF is the shared packet and state memory of one engine cluster.
+Eight engines send read, write and atomic commands to 128 KB of SRAM in eight
+banks and take their responses back in issue order. This document gives what
+is seen at the ports of the top (``pbf``) and of the slice (``pbf_slice``),
+the register map of the ring, and the outcome wherever requests can meet on
+one word or one resource. Every number that verification needs is here.
+
+Widths and encodings are defined once in ``rtl/pbf_pkg.sv``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Description
+   * - ``core_clk``
+     - clock
+     - 1.111 ns (900 MHz) in ``func``, 10 ns in ``shift``. Clocks everything
+       but the ring.
+   * - ``ring_clk``
+     - clock
+     - 10 ns, asynchronous to ``core_clk``. Clocks the ring nodes and the ring
+       reset synchronizer.
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - Resets the core domain.
+   * - ``ring_rst_n``
+     - asynchronous, active low
+     - Resets the ring domain.
+
+Each reset asserts at once: from the first ``core_clk`` (or ``ring_clk``)
+edge after the reset port falls, no port of that domain accepts a transfer
+and no output of that domain offers one. Deassertion is synchronized in the
+top and distributed to the slices through registers of equal depth, so every
+slice leaves reset on the same edge.
+
+The core domain leaves reset at the fourth rising edge of ``core_clk`` at which
+``core_rst_n`` is sampled high. ``eng<e>_req_ready`` is high right after that
+edge, so a request offered from the release of ``core_rst_n`` is accepted at
+the fifth such edge. The ring domain leaves reset likewise at the fourth
+rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and a
+packet entering on the next edge is taken.
+
+With ``test_mode`` high the reset ports act directly, without synchronizers,
+so that a tester controls them.
+
+Top ports
+---------
+
+Engine ``e`` (0 to 7) is attached to slice ``e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``eng<e>_req_valid``
+     - in
+     - 1
+     - Command offered
+   * - ``eng<e>_req_ready``
+     - out
+     - 1
+     - Command taken at an edge where valid and ready are both high. A
+       register output, independent of ``req_valid`` in the same cycle.
+   * - ``eng<e>_req_opcode``
+     - in
+     - 4
+     - See the command table
+   * - ``eng<e>_req_addr``
+     - in
+     - 14
+     - Word address
+   * - ``eng<e>_req_data``
+     - in
+     - 64
+     - Write data or operand
+   * - ``eng<e>_req_be``
+     - in
+     - 8
+     - Byte enables, bit ``i`` for bits ``8i+7:8i``
+   * - ``eng<e>_req_tag``
+     - in
+     - 8
+     - Returned unchanged with the response; need not be unique
+   * - ``eng<e>_rsp_valid``
+     - out
+     - 1
+     - Response offered; held with its fields until taken
+   * - ``eng<e>_rsp_ready``
+     - in
+     - 1
+     - Response taken at an edge where valid and ready are both high
+   * - ``eng<e>_rsp_data``
+     - out
+     - 64
+     - See the command table
+   * - ``eng<e>_rsp_tag``
+     - out
+     - 8
+     - Tag of the command
+   * - ``eng<e>_rsp_status``
+     - out
+     - 2
+     - 0 OK, 1 CAS_FAIL, 2 ERROR (3 is never sent)
+   * - ``pt_in_data``, ``pt_in_ctrl``
+     - in
+     - 512, 16
+     - Pass-through bus from the ingress parser (west edge)
+   * - ``pt_out_data``, ``pt_out_ctrl``
+     - out
+     - 512, 16
+     - Pass-through bus to the traffic manager (east edge)
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 43
+     - Ring packet in, on ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 43
+     - Ring packet out, on ``ring_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the clock gates' test enable. 0 in ``func``.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode (reset synchronizers bypassed). 0 in ``func``.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - Scan chains. Chain ``s`` (0 to 7) is slice ``s``'s core chain, chain
+       8 the top's core flops, chain 9 the ring flops of every slice. The
+       RTL ties ``scan_out`` low; chains are stitched in the layout.
+
+An engine must hold ``req_valid`` and the request fields stable until the
+command is taken, and the block holds ``rsp_valid`` and the response fields
+stable until the response is taken. Both are ordinary valid/ready rules.
+
+Address map
+-----------
+
+A word is 64 bits. The 14-bit word address splits as bank = ``addr[2:0]``,
+row = ``addr[10:3]`` and macro = ``addr[13:11]``, so consecutive words go to
+consecutive banks. Bank ``b`` sits in slice ``b``.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Legal ``be``
+     - Effect on the word
+     - Response data
+   * - 0
+     - READ
+     - any (ignored)
+     - none
+     - the word
+   * - 1
+     - WRITE
+     - any
+     - bytes with ``be`` set take ``data``; 8'hFF is a plain write, any other
+       value (8'h00 included) is a read-modify-write
+     - zero
+   * - 2
+     - FADD
+     - 8'hFF
+     - word + data, modulo 2\ :sup:`64`
+     - old word
+   * - 3
+     - SWAP
+     - 8'hFF
+     - data
+     - old word
+   * - 4
+     - CAS
+     - 8'h0F or 8'hF0
+     - on the low half (8'h0F) or high half (8'hF0): if that half equals
+       ``data[63:32]`` it becomes ``data[31:0]``, else nothing changes
+     - old word
+   * - 5, 6
+     - UMIN, UMAX
+     - 8'hFF
+     - unsigned minimum or maximum of word and data
+     - old word
+   * - 7, 8
+     - SMIN, SMAX
+     - 8'hFF
+     - signed (two's complement) minimum or maximum of word and data
+     - old word
+
+Status is OK, except that a CAS whose compare fails returns CAS_FAIL, and
+any opcode from 9 to 15, or a legal opcode with a ``be`` not in its column,
+returns ERROR with zero data and changes nothing. Every command, writes and
+errors included, gets exactly one response.
+
+Read-modify-writes (atomics and partial writes) hold their bank for two
+cycles. Reads and plain writes take one.
+
+Ordering
+--------
+
+These rules hold at the ports.
+
+1. Responses to one engine return in that engine's issue order.
+2. One engine's commands to one word take effect in its issue order. A read
+   that follows a write to the same word from the same engine returns the
+   written data.
+3. Commands from different engines to one word take effect in the order in
+   which that word's bank grants them, which is free at the ports. The
+   outcome (the final word and every returned old value) is that of some
+   serial order that keeps each engine's own order. The order between two
+   engines is fixed only where one engine sends its command after it has
+   taken the response to the other's. Arrival order at the crossbar fixes
+   nothing: with the bank's credits used up, a command that arrives later
+   can be granted first.
+4. Commands from one engine to different banks take effect in no defined
+   order; only their responses are ordered. For example, if engine 0 writes
+   word 1 (bank 1) and then word 2 (bank 2), engine 3 can read the new word 2
+   and then the old word 1. An engine that needs the order waits for the
+   first response before sending the second command.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Same word from two engines in one cycle
+     - Rule 3: one is granted first, chosen by the bank's round-robin
+       arbiter. Both take effect, in grant order.
+   * - Read or atomic behind a write or atomic to the same word
+     - Rule 2 within one engine (the later command sees the earlier one's
+       result); rule 3 across engines. The bank forwards results, so no
+       command ever sees a stale word.
+   * - Many engines on one bank
+     - Each bank takes one command per cycle. A bank's arbiter grants a
+       waiting engine before it grants any other engine twice. The others
+       are refused and retry; no command is lost or duplicated.
+   * - Bank queue full
+     - The bank's credits are used up and the crossbar refuses the bank's
+       requests. The engine's ingress holds the command.
+   * - Ingress full
+     - ``req_ready`` is low until the ingress can take one more command even
+       if the crossbar refuses every cycle.
+   * - ROB full
+     - ``req_ready`` is low while all ``ROB_DEPTH`` entries are busy. An
+       entry is busy from the edge that takes the command to the edge at
+       which the engine takes its response.
+   * - Outstanding limit reached
+     - ``req_ready`` is low while the number of commands taken and not yet
+       answered to the engine equals or exceeds the limit (ring register
+       LIMIT).
+   * - Response queue full
+     - The bank stops issuing until its response queue drains; commands wait
+       in the bank queue.
+   * - An engine holds ``rsp_ready`` low
+     - Only that engine stops: its ROB fills and its ``req_ready`` falls.
+       Every other engine keeps its full rate, also on banks that the
+       stopped engine uses.
+   * - Ring access against a core update
+     - A read of ERRORS, READS, WRITES or ATOMICS returns a value that the
+       register held at some time in the 8 ``ring_clk`` cycles before the
+       packet reached its node. A clear takes effect in the core within 8
+       ``ring_clk`` cycles of the write; commands that complete in that
+       window may or may not be counted. A LIMIT write takes effect in the
+       core within 8 ``ring_clk`` cycles; until then the old limit applies.
+   * - Core reset alone, in mid-traffic
+     - From the first ``core_clk`` edge after ``core_rst_n`` falls, no
+       request is taken and no response offered. Commands taken and not yet
+       answered are dropped without a response, and the engines must count
+       them as lost. SRAM contents are kept. A word that a dropped command
+       addressed holds either its value before that command or the value
+       that the command would have written; every other word is unchanged.
+       Counters and error flags clear. The ring keeps running: LIMIT keeps
+       its value, and a ring access to ERRORS, READS, WRITES or ATOMICS
+       returns the error bit until the core has left reset and its first
+       copy has reached the ring (within 8 ``ring_clk`` cycles). The core's
+       copy of LIMIT restarts at ``ROB_DEPTH`` and returns to the ring's
+       value within 8 ``ring_clk`` cycles after the core leaves reset.
+   * - Ring reset alone, in mid-traffic
+     - Packets in the ring are dropped and ``ring_out_valid`` is low from the
+       first ``ring_clk`` edge after ``ring_rst_n`` falls. LIMIT returns to
+       ``ROB_DEPTH``. The core keeps running with the limit it had; its copy
+       follows the ring's ``ROB_DEPTH`` within 8 ``ring_clk`` cycles after
+       the ring leaves reset. Counters and error flags are unaffected. A
+       clear that was not yet delivered to the core may be lost.
+   * - First cycle after a reset
+     - A request offered in the first cycle in which ``req_ready`` is high
+       again is taken and answered as at any other time. A ring packet
+       entering on the first edge after the ring leaves reset is handled as
+       at any other time.
+
+Latency and throughput
+----------------------
+
+An uncontended read offered to an idle block is taken at edge 0, and
+``rsp_valid`` is high after edge 10, so the response is at the port 10
+cycles after the command was taken (the specification's limit is 11).
+
+With every engine sending full-word reads and writes, each to a different
+bank in every cycle, the block completes eight accesses per cycle. Each
+engine needs ``ROB_DEPTH`` of at least 12 for one access per cycle, because
+an entry is busy for 12 cycles at zero contention.
+
+Ring
+----
+
+A management ring runs on ``ring_clk``. It enters on the west edge, runs
+through one register stage in each slice in the order 0, 1, 2, 3, 7, 6, 5, 4,
+and leaves on the west edge, so a packet leaves exactly 8 ``ring_clk`` cycles
+after it entered. A packet may enter in every cycle.
+
+.. list-table:: Ring packet (``ring_in_data``, ``ring_out_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 42
+     - ack
+     - Set by the node that performed the access
+   * - 41
+     - error
+     - Set by that node when the access failed
+   * - 40
+     - write
+     - 1 write, 0 read
+   * - 39:36
+     - hop
+     - Hops to go. Every node decrements it (modulo 16).
+   * - 35:32
+     - address
+     - Register number
+   * - 31:0
+     - data
+     - Write data, or read data on the way back
+
+A node performs the access when the packet reaches it with hop 0 and ack 0,
+then sets ack. Hop ``h`` from 0 to 7 therefore reaches the ``h``-th node in
+ring order:
+
+===== == == == == == == == ==
+hop   0  1  2  3  4  5  6  7
+slice 0  1  2  3  7  6  5  4
+===== == == == == == == == ==
+
+Other nodes pass the packet on with only the hop changed. A packet whose hop
+is 8 or more, or whose ack is already set, leaves unchanged but for the hop.
+A read replaces the data with the register's value (zero on an error); a
+write leaves the data as it came. ``ring_out_data`` is meaningless while
+``ring_out_valid`` is low.
+
+.. list-table:: Ring registers of each slice
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Owner
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - IDENTITY
+     - fixed
+     - read
+     - ``{16'h0B0F, ROB_DEPTH[7:0], 5'b0, slice[2:0]}``
+     - Block code, reorder depth and slice number
+   * - 1
+     - LIMIT
+     - ring
+     - read, write
+     - ``ROB_DEPTH``
+     - Outstanding-command limit of the engine attached to this slice. A
+       write of a value outside 1 to ``ROB_DEPTH`` (all 32 bits compared)
+       sets the error bit and changes nothing.
+   * - 2
+     - ERRORS
+     - core
+     - read; a write clears
+     - 0
+     - Bit 0: an illegal opcode reached this bank. Bit 1: an illegal byte
+       enable reached this bank. Bits 29:16: the address of the first
+       command with ERROR status since the last clear or core reset. Other
+       bits are 0. Sticky.
+   * - 3
+     - READS
+     - core
+     - read; a write clears
+     - 0
+     - READ commands completed by this bank, modulo 2\ :sup:`32`
+   * - 4
+     - WRITES
+     - core
+     - read; a write clears
+     - 0
+     - WRITE commands completed with OK by this bank
+   * - 5
+     - ATOMICS
+     - core
+     - read; a write clears
+     - 0
+     - FADD to SMAX commands completed by this bank with OK or CAS_FAIL
+
+A write to IDENTITY, or any access to numbers 6 to 15, sets the error bit and
+changes nothing. The counters and flags count commands executed by the bank
+of the slice, whichever engine sent them. A write to ERRORS, READS, WRITES or
+ATOMICS clears that register whatever the data; while the core is in reset
+it sets the error bit instead and clears nothing.
+
+Every value has exactly one owner domain. LIMIT lives in the ring domain and
+is copied to the core by a held-data handshake that repeats without end. The
+core registers are copied to the ring domain by a second such handshake, and
+clears are sent to the core by the first one.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_ctrl`` equal ``pt_in_data`` and ``pt_in_ctrl``
+exactly two ``core_clk`` cycles earlier. The two stages have no reset and no
+handshake, and pass data also while the core is in reset.
+
+Slice ports
+-----------
+
+The slice is placed eight times with no parameter override. Its ports are
+grouped by interface. Registered outputs come straight from a flip-flop; the
+two grant inputs (``src_ready``, ``bank_rsp_pop``) arrive late in the cycle
+from the arbiters at the spine centre, within the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Description
+   * - Clocks and resets
+     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
+     - Reset levels from the top's distribution registers: asynchronous
+       assertion, deassertion on a clock edge. Each is registered once more
+       in the slice, with asynchronous clear.
+   * - Identity
+     - ``slice_id[2:0]``
+     - Tied at the top to the slice number
+   * - Engine side
+     - ``eng_req_*``, ``eng_rsp_*``
+     - As the top's ``eng<e>_*`` ports of engine ``slice_id``
+   * - Crossbar source
+     - ``src_valid``, ``src_bank[2:0]``, ``src_payload[91:0]``,
+       ``src_ready``
+     - The source register presents one command (registered). The top's
+       arbiter of bank ``src_bank`` grants it by raising ``src_ready`` in the
+       same cycle, and the command moves at that edge.
+   * - Bank request
+     - ``bank_req_valid``, ``bank_req_engine[2:0]``,
+       ``bank_req_payload[91:0]``, ``bank_credit``
+     - The top's request register of this bank writes the bank queue at the
+       edge. ``bank_credit`` is a registered one-cycle pulse for each freed
+       queue entry. The top holds ``BANK_QUEUE_DEPTH`` credits per bank
+       after reset.
+   * - Bank response
+     - ``bank_rsp_valid``, ``bank_rsp_engine[2:0]``,
+       ``bank_rsp_payload[70:0]``, ``bank_rsp_pop``
+     - Head of the response queue (registered). The top's arbiter of engine
+       ``bank_rsp_engine`` pops it by raising ``bank_rsp_pop`` in the same
+       cycle.
+   * - ROB write
+     - ``rob_wr_valid``, ``rob_wr_payload[70:0]``
+     - The top's response register of this slice's engine writes the ROB
+       entry at the edge.
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[42:0]``, ``ring_out_valid``,
+       ``ring_out_data[42:0]``
+     - One register stage on ``ring_clk``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - Chain 0 holds the slice's core flops, chain 1 its ring flops
+
+The request payload is ``{opcode[3:0], addr[13:3], be[7:0], data[63:0],
+rob_index[4:0]}`` and the response payload ``{data[63:0], status[1:0],
+rob_index[4:0]}``.
+
+SRAM model
+----------
+
+Each bank holds eight ``fakeram_256x64`` macros. The macro has no write mask.
+The project's behavioural model (``tb/models/fakeram_256x64.sv``) is named
+for every simulation: a write replaces the word, and the read data is
+unknown after any cycle without a read, a write cycle included. The kit's own
+model ORs each write into the old word and is never used.
