@@ -1,0 +1,136 @@
+// Core-side ring registers: READS, WRITES, ATOMICS and the ERRORS flags with
+// the address of the first failing command, counted from the bank's completions
+// and cleared by the mask that the ring sends. copy_pending tells the ring that
+// its copy of these registers predates the last core reset.
+module pbf_slice_counters
+  import pbf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [BANK_W-1:0]   slice_id,
+
+  // Completed commands
+  input  logic                done_valid,
+  input  logic [OPCODE_W-1:0] done_opcode,
+  input  logic [STATUS_W-1:0] done_status,
+  input  logic [WORD_W-1:0]   done_word,
+
+  // Clear from the ring, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
+  input  logic                clear_valid,
+  input  logic [3:0]          clear_mask,
+
+  // Copy to the ring
+  input  logic                copy_load,
+  output logic                copy_pending,
+
+  // Registers
+  output logic [1:0]          error_flags,
+  output logic [ADDR_W-1:0]   error_address,
+  output logic [31:0]         reads,
+  output logic [31:0]         writes,
+  output logic [31:0]         atomics
+);
+
+  logic clear_errors;
+  logic clear_reads;
+  logic clear_writes;
+  logic clear_atomics;
+  logic legal_opcode;
+  logic is_error;
+  logic count_read;
+  logic count_write;
+  logic count_atomic;
+  logic copy_launched;
+  logic done_q;
+  logic [OPCODE_W-1:0] opcode_q;
+  logic [STATUS_W-1:0] status_q;
+  logic [WORD_W-1:0] word_q;
+
+  assign clear_errors = clear_valid & clear_mask[0];
+  assign clear_reads = clear_valid & clear_mask[1];
+  assign clear_writes = clear_valid & clear_mask[2];
+  assign clear_atomics = clear_valid & clear_mask[3];
+
+  // Completion register
+  // The bank's pulse is registered once here so that the decode stays off
+  // the counters' carry chains.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opcode_q <= done_opcode;
+    status_q <= done_status;
+    word_q <= done_word;
+  end
+
+  // Classify the completion, a WRITE never fails
+  assign legal_opcode = opcode_q <= OP_SMAX;
+  assign is_error = done_q & (status_q == STATUS_ERROR);
+  assign count_read = done_q & (opcode_q == OP_READ);
+  assign count_write = done_q & (opcode_q == OP_WRITE);
+  assign count_atomic = done_q & (opcode_q >= OP_FADD) & legal_opcode & (status_q != STATUS_ERROR);
+
+  // Counters
+  // A clear and a completion in one cycle leave the count at one. Clear and
+  // count select after the incrementer, which keeps them off its carry chain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads <= '0;
+      writes <= '0;
+      atomics <= '0;
+    end else begin
+      if (clear_reads) begin
+        reads <= 32'(count_read);
+      end else if (count_read) begin
+        reads <= reads + 32'd1;
+      end
+      if (clear_writes) begin
+        writes <= 32'(count_write);
+      end else if (count_write) begin
+        writes <= writes + 32'd1;
+      end
+      if (clear_atomics) begin
+        atomics <= 32'(count_atomic);
+      end else if (count_atomic) begin
+        atomics <= atomics + 32'd1;
+      end
+    end
+  end
+
+  // Error flags and first failing address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_flags <= '0;
+      error_address <= '0;
+    end else if (clear_errors) begin
+      error_flags <= {is_error & legal_opcode, is_error & ~legal_opcode};
+      error_address <= is_error ? {word_q, slice_id} : '0;
+    end else if (is_error) begin
+      error_flags <= error_flags | {legal_opcode, ~legal_opcode};
+      if (error_flags == 2'b00) begin
+        error_address <= {word_q, slice_id};
+      end
+    end
+  end
+
+  // Copy freshness
+  // After a reset the ring must not trust its copy until a copy launched
+  // after the reset has been acknowledged, which is the second load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_launched <= 1'b0;
+      copy_pending <= 1'b1;
+    end else if (copy_load) begin
+      copy_launched <= 1'b1;
+      if (copy_launched) begin
+        copy_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule
