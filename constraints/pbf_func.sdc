@@ -1,0 +1,67 @@
+# pbf, functional mode (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan and test off in functional mode, so that shift paths and the
+# reset bypass are not timed here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# Engine request and response
+set engine_in [get_ports {eng*_req_valid eng*_req_opcode* eng*_req_addr* eng*_req_data* eng*_req_be* eng*_req_tag* eng*_rsp_ready}]
+set engine_out [get_ports {eng*_req_ready eng*_rsp_valid eng*_rsp_data* eng*_rsp_tag* eng*_rsp_status*}]
+set_input_delay {*}$core -max 500 $engine_in
+set_input_delay {*}$core -min 0 $engine_in
+set_output_delay {*}$core -max 500 $engine_out
+set_output_delay {*}$core -min 0 $engine_out
+
+# Pass-through
+set_input_delay {*}$core -max 555 [get_ports {pt_in_data* pt_in_ctrl*}]
+set_input_delay {*}$core -min 0 [get_ports {pt_in_data* pt_in_ctrl*}]
+set_output_delay {*}$core -max 555 [get_ports {pt_out_data* pt_out_ctrl*}]
+set_output_delay {*}$core -min 0 [get_ports {pt_out_data* pt_out_ctrl*}]
+
+# Ring
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+
+# Test ports; chain 9 runs through the ring flops
+set core_test_in [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_test_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 555 $core_test_in
+set_input_delay {*}$core -min 0 $core_test_in
+set_output_delay {*}$core -max 555 $core_test_out
+set_output_delay {*}$core -min 0 $core_test_out
+set_input_delay {*}$ring -max 555 [get_ports {scan_in[9]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$ring -max 555 [get_ports {scan_out[9]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[9]}]
+
+# Asynchronous resets
+# A reset reaches the port handshakes through the clear pins of the reset
+# stages, so its assertion is bounded by one period of its clock.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Release is synchronized, so the resets keep no hold or removal check.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -1,0 +1,232 @@
+Constraints
+===========
+
+Each level has one SDC file per mode in ``constraints/``: ``pbf_func.sdc`` and
+``pbf_shift.sdc`` for the top, ``pbf_slice_func.sdc`` and
+``pbf_slice_shift.sdc`` for the slice. Times are in ps and loads in fF, as the
+ASAP7 libraries use them. Synthesis, the layout flow and sign-off read the same
+files.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 1111 ps
+     - 10000 ps
+     - 0, 0
+   * - ``shift``
+     - 10000 ps
+     - 10000 ps
+     - 1, 1
+
+Both clocks carry 33 ps of setup and 8 ps of hold uncertainty. Cells and nets
+are derated by 5% early and late. The SRAM has a typical view only, so its
+arcs are derated by 10% instead. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``). Before the clock tree is built this is the ideal
+clock edge. After it, each delay is referred to the register nearest the mean
+latency, so a port budget means the same thing at every stage and corner.
+
+Top ports
+---------
+
+The top's budgets are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``eng<e>_*``
+     - ``core_clk``
+     - 500 ps
+     - 4000 ps
+   * - ``pt_in_*``, ``pt_out_*``
+     - ``core_clk``
+     - 555 ps
+     - 4000 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4000 ps
+     - 4000 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``core_clk``
+     - 555 ps
+     - 4000 ps
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``ring_clk``
+     - 555 ps
+     - 4000 ps
+   * - ``core_rst_n``
+     - ``core_clk``
+     - bound of 1111 ps
+     - 4000 ps
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - bound of 10000 ps
+     - 4000 ps
+
+In ``func`` the resets are asynchronous inputs. A falling reset clears the
+synchronizer and distribution stages at once, and through their clear pins it
+reaches the slices' reset levels and so the port handshakes, which it must
+close before the next edge. Each reset therefore has a ``set_max_delay
+-ignore_clock_latency`` of one period of its clock from the port, which
+includes the output delay of the handshake it closes (so ``core_rst_n`` to
+``eng<e>_req_ready`` has 1111 - 500 = 611 ps), and no hold or removal check,
+since the release passes the two-stage synchronizer. In ``shift`` the tester
+drives the resets directly through the bypass, so they are timed as ordinary
+inputs with the mode's budget.
+
+Slice ports
+-----------
+
+The slice's budgets are derived from where its ports lead at the top. Each
+north slice is placed with its engine pins on the die edge and its crossbar
+pins on the spine, and the arbiters and muxes of both crossbars sit together
+at the spine centre, about 350 um from the farthest slice pin.
+
+A 350 um wire on M6 or M7 has about 4.2 kohm and 62 fF (11.9 ohm and
+0.176 fF per um). With one repeater it takes about 150 ps at SS, which we use
+for every crossing between a slice and the spine centre.
+
+The two crossbar handshakes close in one cycle through the top. Take the
+request side as the example. The slice's source register drives
+``src_valid``, ``src_bank`` and ``src_payload``. The arbiter of bank
+``src_bank`` at the spine centre grants it and returns ``src_ready`` in the
+same cycle, and the slice moves the command at the next edge. The cycle is
+shared as follows, counted from the clock edge at the slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Level
+     - Time (ps)
+     - Ends at (ps)
+   * - Clock-to-output of the source register, output buffer
+     - slice
+     - 178
+     - 178
+   * - Uncertainty, kept by the slice's output check
+     -
+     - 33
+     - 211
+   * - Wire to the spine centre
+     - top
+     - 150
+     - 361
+   * - Credit check, round robin and grant
+     - top
+     - 289
+     - 650
+   * - Wire back to the slice
+     - top
+     - 150
+     - 800
+   * - Grant to the ingress FIFO and source register enables, setup
+     - slice
+     - 278
+     - 1078
+   * - Uncertainty, kept by the slice's input check
+     -
+     - 33
+     - 1111
+
+So the offer outputs have an output delay of 900 ps (1111 - 211) and the
+grant inputs an input delay of 800 ps. The uncertainty is counted in both of
+the slice's checks, which leaves the loop 33 ps of margin. The response side
+works the same way: the response queue's head drives ``bank_rsp_valid``,
+``bank_rsp_engine`` and ``bank_rsp_payload``, and the arbiter of engine
+``bank_rsp_engine`` returns ``bank_rsp_pop`` in the same cycle, so these ports
+take the same numbers.
+
+Every other slice output is a register, and every other input comes from a
+register of the top. The remaining budgets follow from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - Reason
+   * - ``src_valid``, ``src_bank``, ``src_payload``, ``bank_rsp_valid``, ``bank_rsp_engine``, ``bank_rsp_payload``
+     - ``core_clk``
+     - out 900 ps
+     - Handshake offers, derived above
+   * - ``src_ready``, ``bank_rsp_pop``
+     - ``core_clk``
+     - in 800 ps
+     - Handshake grants, derived above
+   * - ``bank_req_*``, ``rob_wr_*``
+     - ``core_clk``
+     - in 350 ps
+     - Crossbar registers at the spine centre: about 100 ps of clock-to-output and buffer, 150 ps of wire and 100 ps for the fan-out of the payload
+   * - ``bank_credit``
+     - ``core_clk``
+     - out 600 ps
+     - Registered pulse to the credit counter at the spine centre: 150 ps of wire and the counter's update
+   * - ``eng_req_*``, ``eng_rsp_*``
+     - ``core_clk``
+     - 550 ps
+     - The top's 500 ps, plus 50 ps for its port buffer and the short wire from the die edge
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4500 ps
+     - The top's 4 ns at the west edge, plus 500 ps of wire to slices 0 and 4
+   * - ``core_rst_n``, ``ring_rst_n``
+     - own clock
+     - in 300 ps
+     - Distribution registers at the spine centre
+   * - ``slice_id``
+     - ``core_clk``
+     - in 555 ps
+     - Tied at the top
+   * - ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 555 ps
+     - The top's default budget
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``ring_clk``
+     - 555 ps
+     - The top's default budget
+
+The reset inputs also reach the handshake outputs: ``eng_req_ready`` and
+``eng_rsp_valid`` are gated by the slice's reset level, whose register clears
+asynchronously. That path has 1111 - 33 - 300 - 550 = 228 ps inside the slice.
+
+In ``shift`` every slice port has 4000 ps, as at the top.
+
+Crossings
+---------
+
+``core_clk`` and ``ring_clk`` have no phase relation. Values cross between
+them only inside the slice: through the two held-data handshakes between the
+ring node and the core (a request toggle and an acknowledge toggle, each into
+a two-flop synchronizer, and held data that the destination loads after it
+has seen the toggle), through the core's busy flag into its synchronizer, and
+from ``slice_id``, which is tied at the top. At the top the reset tree keeps
+the two domains apart, so the top's files have no crossing exceptions.
+
+In the slice every path from one clock to the other is bounded by
+``set_max_delay -ignore_clock_latency`` of 1111 ps, and its hold check is
+removed with ``set_false_path -hold``. The destination sees a toggle two of its
+own edges after the toggle arrives, at least one core period later, so held
+data that settles within one core period is stable when it is captured. In
+``shift`` the bound is 5111 ps, because ``slice_id`` enters with the mode's
+4000 ps port budget on ``core_clk`` and is read by the ring node.
+
+There is no false path, multicycle path or clock group inside one clock.
+The only other exceptions are the bounds on the top's reset inputs and the
+case analysis on ``scan_en`` and ``test_mode``.
