@@ -1,0 +1,168 @@
+# Top floorplan: two rows of four slices around the spine
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/pbf/settings.tcl
+
+read_physical
+read_timing
+read_verilog $::env(NETLIST)
+link_design pbf
+read_constraints $::env(SDC_FILE)
+
+scan_replace scan_en $scan_exclude
+
+# Slices by engine: slice e is the one whose engine request pins meet port eng<e>_*
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_cell} {
+    continue
+  }
+  set net [[$inst findITerm eng_req_valid] getNet]
+  set engine ""
+  foreach bterm [$net getBTerms] {
+    regexp {^eng([0-7])_req_valid$} [$bterm getName] -> engine
+  }
+  if {$engine eq "" || [dict exists $slices $engine]} {
+    error "slice [$inst getName] has no engine port of its own"
+  }
+  dict set slices $engine $inst
+}
+if {[dict size $slices] != 8} {
+  error "expected eight slices, found [dict size $slices]"
+}
+
+# Outline
+set slice_master [[dict get $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set die_width [expr {2 * $edge_margin_x + 4 * $slice_width + 3 * $slice_gap}]
+set die_height [expr {2 * $edge_margin_y + 2 * $slice_height + $spine_height}]
+puts [format "Die: %.2f x %.2f um, slices %.2f x %.2f um, spine %.2f um" \
+  $die_width $die_height $slice_width $slice_height $spine_height]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Slices: 0 to 3 north at R0, 4 to 7 south at R180, both west to east
+set spine_y0 [expr {$edge_margin_y + $slice_height}]
+set spine_y1 [expr {$spine_y0 + $spine_height}]
+dict for {engine inst} $slices {
+  set column [expr {$engine % 4}]
+  set x [expr {$edge_margin_x + $column * ($slice_width + $slice_gap)}]
+  if {$engine < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $edge_margin_y] -orientation R180 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# No cells between or around the slices: rows stay in the spine only
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $slice_gap -halo_width_y $edge_margin_y
+foreach column {1 2 3} {
+  set x0 [expr {$edge_margin_x + $column * ($slice_width + $slice_gap) - $slice_gap}]
+  set x1 [expr {$x0 + $slice_gap}]
+  create_blockage -region [list $x0 0 $x1 $spine_y0]
+  create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
+}
+
+# Regions at the spine
+proc add_region {name x0 x1 y0 y1 insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "Region %s: %d cells in %.1f x %.1f um" $name [llength $insts] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+proc cell_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Follow a port through buffers and inverters to the flops at the other end
+proc port_flops {port direction} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set flops {}
+  for {set depth 0} {$depth < 4 && [llength $flops] == 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set pin [[$term getMTerm] getName]
+        if {[is_flop $inst]} {
+          if {($direction eq "in" && $pin eq "D") || ($direction eq "out" && $pin eq "QN")} {
+            lappend flops $inst
+          }
+          continue
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$direction eq "in" && [$term isInputSignal] && [$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+          if {$direction eq "out" && [$term isOutputSignal] && [$other isInputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+# Arbiters and crossbar muxes at the spine centre
+set crossbar {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [matches_any [$inst getName] $crossbar_patterns]} {
+    lappend crossbar $inst
+  }
+}
+if {[llength $crossbar] == 0} {
+  error "no crossbar cells match $crossbar_patterns"
+}
+set spine_rows [expr {$spine_height - 2 * $edge_margin_y}]
+set crossbar_width [expr {[cell_area $crossbar] / $crossbar_density / $spine_rows}]
+set centre [expr {$die_width / 2}]
+add_region crossbar [expr {$centre - $crossbar_width / 2}] [expr {$centre + $crossbar_width / 2}] \
+  [expr {$spine_y0 + $edge_margin_y}] [expr {$spine_y1 - $edge_margin_y}] $crossbar
+
+# Pass-through stages near one third and two thirds of the width
+set stage_one {}
+set stage_two {}
+foreach port [get_ports {pt_in_*}] {
+  lappend stage_one {*}[port_flops [get_full_name $port] in]
+}
+foreach port [get_ports {pt_out_*}] {
+  lappend stage_two {*}[port_flops [get_full_name $port] out]
+}
+set stage_one [lsort -unique $stage_one]
+set stage_two [lsort -unique $stage_two]
+foreach name {pass_one pass_two} stage [list $stage_one $stage_two] fraction $pass_stage_fractions {
+  if {[llength $stage] == 0} {
+    error "no flops found for $name"
+  }
+  set width [expr {[cell_area $stage] / $pass_density / $spine_rows}]
+  set x [expr {$die_width * $fraction}]
+  add_region $name [expr {$x - $width / 2}] [expr {$x + $width / 2}] \
+    [expr {$spine_y0 + $edge_margin_y}] [expr {$spine_y1 - $edge_margin_y}] $stage
+}
+
+save_stage 1_floorplan

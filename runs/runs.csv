@@ -1,0 +1,10 @@
+stage,level,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth,pbf_slice,e94d0a0-dirty,4,0,,,,6935,7933,first synthesis of the RTL; ROB_DEPTH 16; slack by the synthesis estimate; area includes 5618 um2 of SRAM
+synth,pbf,e94d0a0-dirty,1,0,,,,1695,11874,first synthesis of the RTL; slices as black boxes; slack by the synthesis estimate
+synth,pbf_slice,e94d0a0-dirty,-9,,,,,6930,7957,later RTL at default effort; misses at bank_rsp_pop and the atomic loop
+synth,pbf_slice,e94d0a0-dirty,1,0,,,,6926,7796,later RTL at high effort
+place,pbf_slice,e275cfc-dirty,17,0,-29,,,7400,11046,first placement of the RTL; core 118.85 x 115.56 um at 53.0%; ideal clocks; hold at FF before the tree; area includes SRAM
+place,pbf,e275cfc-dirty,-851,-478633,-1,,,114603,23129,first top placement on the slice's placed views; worst paths from core_rst_n through the reset bypass; area includes slices
+place,pbf,e275cfc-dirty,-655,-274520,-2,,,114598,23129,scan ports moved to the side nearer their slice; -363 without the core_rst_n paths (crossbar handshakes); area includes slices
+synth,pbf,e94d0a0-dirty,-261,,,,,59306,11894,slices timed by their slow view (area includes them); raw reset with an input delay of 555 ps
+synth,pbf,e94d0a0-dirty,0,0,,,,59321,11645,slices timed by their slow view (area includes them); resets bounded to one period; latest path the request handshake
