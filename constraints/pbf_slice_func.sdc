@@ -38,11 +38,16 @@ set_output_delay {*}$core -max 550 $engine_out
 set_output_delay {*}$core -min 0 $engine_out
 
 # Crossbar handshakes, closed through the arbiters at the spine centre
-set offer [get_ports {src_valid src_bank* src_payload* bank_rsp_valid bank_rsp_engine* bank_rsp_payload*}]
+# The selects start the loop and the grants end it, so the slice gets only
+# 100 ps from its clock to a select pin and 120 ps from a grant pin to setup.
+set select [get_ports {src_bank_select* bank_rsp_engine_select*}]
+set offer [get_ports {src_valid src_payload* bank_rsp_valid bank_rsp_payload*}]
 set grant [get_ports {src_ready bank_rsp_pop}]
+set_output_delay {*}$core -max 978 $select
+set_output_delay {*}$core -min 0 $select
 set_output_delay {*}$core -max 900 $offer
 set_output_delay {*}$core -min 0 $offer
-set_input_delay {*}$core -max 800 $grant
+set_input_delay {*}$core -max 958 $grant
 set_input_delay {*}$core -min 0 $grant
 
 # Crossbar registers at the spine centre

@@ -101,11 +101,14 @@ A 350 um wire on M6 or M7 has about 4.2 kohm and 62 fF (11.9 ohm and
 for every crossing between a slice and the spine centre.
 
 The two crossbar handshakes close in one cycle through the top. Take the
-request side as the example. The slice's source register drives
-``src_valid``, ``src_bank`` and ``src_payload``. The arbiter of bank
-``src_bank`` at the spine centre grants it and returns ``src_ready`` in the
-same cycle, and the slice moves the command at the next edge. The cycle is
-shared as follows, counted from the clock edge at the slice's registers.
+response side as the example. The head of the response queue drives
+``bank_rsp_engine_select``, one bit per engine, from a register. The arbiter
+of that engine at the spine centre reads the bit as its request, grants one
+bank, and the grants of all eight engines are ORed into each bank's
+``bank_rsp_pop``, which returns in the same cycle and steers the queue's
+registers at the next edge. The request side is the same loop with
+``src_bank_select`` and ``src_ready``. The cycle is shared as follows,
+counted from the clock edge at the slice's registers.
 
 .. list-table::
    :header-rows: 1
@@ -114,42 +117,59 @@ shared as follows, counted from the clock edge at the slice's registers.
      - Level
      - Time (ps)
      - Ends at (ps)
-   * - Clock-to-output of the source register, output buffer
+   * - Clock-to-output of the select register, output buffer
      - slice
-     - 178
-     - 178
+     - 100
+     - 100
    * - Uncertainty, kept by the slice's output check
      -
      - 33
-     - 211
+     - 133
    * - Wire to the spine centre
      - top
      - 150
-     - 361
-   * - Credit check, round robin and grant
+     - 283
+   * - Arbiter (one AND-NOR stage per request) and the OR of the grants
      - top
-     - 289
-     - 650
+     - 250
+     - 533
    * - Wire back to the slice
      - top
      - 150
-     - 800
-   * - Grant to the ingress FIFO and source register enables, setup
+     - 683
+   * - Margin for the 5% derate and for wires slower than their best
+     - top
+     - 275
+     - 958
+   * - Grant as the last select in front of each register, or the enable
+       of a clock gate, and setup
      - slice
-     - 278
+     - 120
      - 1078
    * - Uncertainty, kept by the slice's input check
      -
      - 33
      - 1111
 
-So the offer outputs have an output delay of 900 ps (1111 - 211) and the
-grant inputs an input delay of 800 ps. The uncertainty is counted in both of
-the slice's checks, which leaves the loop 33 ps of margin. The response side
-works the same way: the response queue's head drives ``bank_rsp_valid``,
-``bank_rsp_engine`` and ``bank_rsp_payload``, and the arbiter of engine
-``bank_rsp_engine`` returns ``bank_rsp_pop`` in the same cycle, so these ports
-take the same numbers.
+So the selects have an output delay of 978 ps (1111 - 133) and the grants an
+input delay of 958 ps. Both slice figures are close to the cells alone: a
+scan flop's clock-to-output is about 60 ps at SS and the 10 fF port load
+takes one strong inverter, and behind a grant pin there is one buffer, one
+mux and about 30 ps of setup (40 ps for a clock gate's enable). A budget
+that tight makes synthesis and placement build the slice's side as fast as
+it can be, and leaves the top the 825 ps between the two pins. The earlier
+split gave the slice 178 ps and 278 ps, and the slice used them.
+
+The 275 ps of margin is large on purpose. The derate takes about 45 ps over
+the loop, and repair stops sizing once a path meets, so the placed wires
+and the arbiter come out slower than the ideal figures above. In the first
+placement with this split the wires took about 190 ps each way and the
+arbiter and OR about 380 ps, and the worst loop still met with 126 ps.
+
+The payloads and the valids keep an output delay of 900 ps (178 ps for the
+slice). A payload reaches the top's request or response register through a
+mux whose select is the grant, so it has as long as the grant, and the
+valids feed only assertions at the top.
 
 Every other slice output is a register, and every other input comes from a
 register of the top. The remaining budgets follow from that.
@@ -161,14 +181,18 @@ register of the top. The remaining budgets follow from that.
      - Clock
      - ``func``
      - Reason
-   * - ``src_valid``, ``src_bank``, ``src_payload``, ``bank_rsp_valid``, ``bank_rsp_engine``, ``bank_rsp_payload``
+   * - ``src_bank_select``, ``bank_rsp_engine_select``
      - ``core_clk``
-     - out 900 ps
-     - Handshake offers, derived above
+     - out 978 ps
+     - Handshake requests, derived above
    * - ``src_ready``, ``bank_rsp_pop``
      - ``core_clk``
-     - in 800 ps
+     - in 958 ps
      - Handshake grants, derived above
+   * - ``src_valid``, ``src_payload``, ``bank_rsp_valid``, ``bank_rsp_payload``
+     - ``core_clk``
+     - out 900 ps
+     - Payloads into the top's crossbar registers, derived above
    * - ``bank_req_*``, ``rob_wr_*``
      - ``core_clk``
      - in 350 ps

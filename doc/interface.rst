@@ -139,8 +139,9 @@ Engine ``e`` (0 to 7) is attached to slice ``e``.
      - in, out
      - 10, 10
      - Scan chains. Chain ``s`` (0 to 7) is slice ``s``'s core chain, chain
-       8 the top's core flops, chain 9 the ring flops of every slice. The
-       RTL ties ``scan_out`` low; chains are stitched in the layout.
+       8 the top's core flops, chain 9 the ring flops of every slice in ring
+       order. The RTL ties the slices' ``scan_out`` and the top's chain 8 low;
+       chains are stitched in the layout.
 
 An engine must hold ``req_valid`` and the request fields stable until the
 command is taken, and the block holds ``rsp_valid`` and the response fields
@@ -439,7 +440,7 @@ Slice ports
 -----------
 
 The slice is placed eight times with no parameter override. Its ports are
-grouped by interface. Registered outputs come straight from a flip-flop; the
+grouped by interface. Registered outputs come straight from a flip-flop. The
 two grant inputs (``src_ready``, ``bank_rsp_pop``) arrive late in the cycle
 from the arbiters at the spine centre, within the same cycle.
 
@@ -461,11 +462,13 @@ from the arbiters at the spine centre, within the same cycle.
      - ``eng_req_*``, ``eng_rsp_*``
      - As the top's ``eng<e>_*`` ports of engine ``slice_id``
    * - Crossbar source
-     - ``src_valid``, ``src_bank[2:0]``, ``src_payload[91:0]``,
+     - ``src_valid``, ``src_bank_select[7:0]``, ``src_payload[91:0]``,
        ``src_ready``
-     - The source register presents one command (registered). The top's
-       arbiter of bank ``src_bank`` grants it by raising ``src_ready`` in the
-       same cycle, and the command moves at that edge.
+     - The source register presents one command (registered). Bit ``b`` of
+       ``src_bank_select`` is set for a command to bank ``b``, and the
+       select is zero while ``src_valid`` is low. The top's arbiter of that
+       bank grants it by raising ``src_ready`` in the same cycle, and the
+       command moves at that edge.
    * - Bank request
      - ``bank_req_valid``, ``bank_req_engine[2:0]``,
        ``bank_req_payload[91:0]``, ``bank_credit``
@@ -474,11 +477,12 @@ from the arbiters at the spine centre, within the same cycle.
        queue entry. The top holds ``BANK_QUEUE_DEPTH`` credits per bank
        after reset.
    * - Bank response
-     - ``bank_rsp_valid``, ``bank_rsp_engine[2:0]``,
+     - ``bank_rsp_valid``, ``bank_rsp_engine_select[7:0]``,
        ``bank_rsp_payload[70:0]``, ``bank_rsp_pop``
-     - Head of the response queue (registered). The top's arbiter of engine
-       ``bank_rsp_engine`` pops it by raising ``bank_rsp_pop`` in the same
-       cycle.
+     - Head of the response queue (registered). Bit ``e`` of
+       ``bank_rsp_engine_select`` is set for a response to engine ``e``, and
+       the select is zero while ``bank_rsp_valid`` is low. The top's arbiter
+       of that engine pops it by raising ``bank_rsp_pop`` in the same cycle.
    * - ROB write
      - ``rob_wr_valid``, ``rob_wr_payload[70:0]``
      - The top's response register of this slice's engine writes the ROB
@@ -493,7 +497,11 @@ from the arbiters at the spine centre, within the same cycle.
 
 The request payload is ``{opcode[3:0], addr[13:3], be[7:0], data[63:0],
 rob_index[4:0]}`` and the response payload ``{data[63:0], status[1:0],
-rob_index[4:0]}``.
+rob_index[4:0]}``. The bank and engine numbers cross only as the one-hot
+selects, so each arbiter's requests are plain wires from the slices and the
+top decodes nothing. ``src_valid`` and ``bank_rsp_valid`` stay for the top's
+assertions, which check that a select is one-hot while its valid is high and
+zero otherwise.
 
 SRAM model
 ----------

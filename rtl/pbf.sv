@@ -276,7 +276,7 @@ module pbf
 
   // Crossbar wires, indexed by slice
   logic [ENGINES-1:0]                    src_valid;
-  logic [ENGINES-1:0][BANK_W-1:0]        src_bank;
+  logic [ENGINES-1:0][BANKS-1:0]         src_bank_select;
   logic [ENGINES-1:0][REQ_PAYLOAD_W-1:0] src_payload;
   logic [ENGINES-1:0]                    src_ready;
   logic [BANKS-1:0]                      bank_req_valid;
@@ -284,7 +284,7 @@ module pbf
   logic [BANKS-1:0][REQ_PAYLOAD_W-1:0]   bank_req_payload;
   logic [BANKS-1:0]                      bank_credit;
   logic [BANKS-1:0]                      bank_rsp_valid;
-  logic [BANKS-1:0][BANK_W-1:0]          bank_rsp_engine;
+  logic [BANKS-1:0][ENGINES-1:0]         bank_rsp_engine_select;
   logic [BANKS-1:0][RSP_PAYLOAD_W-1:0]   bank_rsp_payload;
   logic [BANKS-1:0]                      bank_rsp_pop;
   logic [ENGINES-1:0]                    rob_wr_valid;
@@ -295,7 +295,7 @@ module pbf
     .clk             (core_clk),
     .rst_n           (top_core_rst_n),
     .src_valid       (src_valid),
-    .src_bank        (src_bank),
+    .src_bank_select (src_bank_select),
     .src_payload     (src_payload),
     .src_ready       (src_ready),
     .bank_req_valid  (bank_req_valid),
@@ -308,7 +308,7 @@ module pbf
     .clk             (core_clk),
     .rst_n           (top_core_rst_n),
     .bank_rsp_valid  (bank_rsp_valid),
-    .bank_rsp_engine (bank_rsp_engine),
+    .bank_rsp_engine_select(bank_rsp_engine_select),
     .bank_rsp_payload(bank_rsp_payload),
     .bank_rsp_pop    (bank_rsp_pop),
     .rob_wr_valid    (rob_wr_valid),
@@ -355,7 +355,7 @@ module pbf
       .eng_rsp_tag     (eng_rsp_tag[s]),
       .eng_rsp_status  (eng_rsp_status[s]),
       .src_valid       (src_valid[s]),
-      .src_bank        (src_bank[s]),
+      .src_bank_select (src_bank_select[s]),
       .src_payload     (src_payload[s]),
       .src_ready       (src_ready[s]),
       .bank_req_valid  (bank_req_valid[s]),
@@ -363,7 +363,7 @@ module pbf
       .bank_req_payload(bank_req_payload[s]),
       .bank_credit     (bank_credit[s]),
       .bank_rsp_valid  (bank_rsp_valid[s]),
-      .bank_rsp_engine (bank_rsp_engine[s]),
+      .bank_rsp_engine_select(bank_rsp_engine_select[s]),
       .bank_rsp_payload(bank_rsp_payload[s]),
       .bank_rsp_pop    (bank_rsp_pop[s]),
       .rob_wr_valid    (rob_wr_valid[s]),

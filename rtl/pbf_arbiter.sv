@@ -1,8 +1,9 @@
 // Round-robin arbiter whose grant comes in the same cycle as the request.
-// A thermometer mask marks the positions above the last grant, and the lowest
-// request inside it wins, else the lowest request overall. A waiting requester
-// is therefore granted before any other is granted twice. Enable (credit and
-// reset level) comes early from registers, so it gates the grant last.
+// A thermometer mask marks the positions above the last grant, and those come
+// first in order, then the rest from position 0. For each position we derive
+// from the mask alone which others come before it, so a request only passes
+// one AND-NOR stage: it wins unless a request ahead of it is also present.
+// A waiting requester is therefore granted before any other is granted twice.
 module pbf_arbiter #(
   parameter int unsigned WIDTH = 8
 ) (
@@ -14,18 +15,31 @@ module pbf_arbiter #(
 );
 
   logic [WIDTH-1:0] priority_mask;
-  logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] first_masked;
-  logic [WIDTH-1:0] first_any;
-  logic [WIDTH-1:0] winner;
+  logic [WIDTH-1:0] higher_priority [WIDTH];
 
-  // Lowest request above the last grant, else lowest overall
-  assign masked_request = request & priority_mask;
-  assign first_masked = masked_request & (~masked_request + WIDTH'(1));
-  assign first_any = request & (~request + WIDTH'(1));
-  assign winner = (masked_request != '0) ? first_masked : first_any;
+  // Positions ahead of each one, from the registered mask
+  // Below s comes first when s is outside the mask or that position is in it.
+  // Above s comes first only when that position is in the mask and s is not.
+  always_comb begin
+    for (int s = 0; s < WIDTH; s++) begin
+      for (int j = 0; j < WIDTH; j++) begin
+        if (j < s) begin
+          higher_priority[s][j] = priority_mask[j] | ~priority_mask[s];
+        end else if (j > s) begin
+          higher_priority[s][j] = priority_mask[j] & ~priority_mask[s];
+        end else begin
+          higher_priority[s][j] = 1'b0;
+        end
+      end
+    end
+  end
 
-  assign grant = enable ? winner : '0;
+  // Grant
+  always_comb begin
+    for (int s = 0; s < WIDTH; s++) begin
+      grant[s] = enable & request[s] & ~|(request & higher_priority[s]);
+    end
+  end
 
   // Positions above the winner
   always_ff @(posedge clk) begin
@@ -39,5 +53,6 @@ module pbf_arbiter #(
   // Checks
   onehot_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - WIDTH'(1))) == '0);
   grant_requested: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
+  grant_when_enabled: assert property (@(posedge clk) disable iff (!rst_n) (enable && request != '0) |-> grant != '0);
 
 endmodule

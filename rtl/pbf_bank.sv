@@ -19,7 +19,7 @@ module pbf_bank
 
   // Bank response
   output logic                     bank_rsp_valid,
-  output logic [BANK_W-1:0]        bank_rsp_engine,
+  output logic [ENGINES-1:0]       bank_rsp_engine_select,
   output logic [RSP_PAYLOAD_W-1:0] bank_rsp_payload,
   input  logic                     bank_rsp_pop,
 
@@ -286,19 +286,20 @@ module pbf_bank
   assign response.rob_index = finished.rob_index;
 
   pbf_response_queue #(
-    .WIDTH (BANK_W + RSP_PAYLOAD_W),
     .DEPTH (RESPONSE_QUEUE_DEPTH)
   ) u_response_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .reserve    (issue),
-    .space      (response_space),
-    .push       (result_valid),
-    .push_data  ({finished.engine, response}),
-    .pop        (bank_rsp_pop),
-    .head_valid (bank_rsp_valid),
-    .head_data  ({bank_rsp_engine, bank_rsp_payload})
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .reserve            (issue),
+    .space              (response_space),
+    .push               (result_valid),
+    .push_engine        (finished.engine),
+    .push_data          (response),
+    .pop                (bank_rsp_pop),
+    .head_valid         (bank_rsp_valid),
+    .head_engine_select (bank_rsp_engine_select),
+    .head_data          (bank_rsp_payload)
   );
 
   // Completion pulse

@@ -2,7 +2,9 @@
 // and moves to the crossbar source register on a later edge, where it waits for
 // the bank's grant. req_ready is a register computed from the next state, so a
 // high ready always has room for one more command even if no grant comes, a
-// free ROB entry, and an outstanding count below the limit.
+// free ROB entry, and an outstanding count below the limit. The grant arrives
+// late, so each register it steers has both next values ready and the grant
+// only selects between them.
 module pbf_ingress
   import pbf_pkg::*;
 #(
@@ -28,7 +30,7 @@ module pbf_ingress
 
   // Crossbar source
   output logic                     src_valid,
-  output logic [BANK_W-1:0]        src_bank,
+  output logic [BANKS-1:0]         src_bank_select,
   output logic [REQ_PAYLOAD_W-1:0] src_payload,
   input  logic                     src_ready
 );
@@ -39,16 +41,35 @@ module pbf_ingress
 
   logic [ENTRY_W-1:0] incoming;
   logic [ENTRY_W-1:0] fifo_entry [FIFO_DEPTH];
+  logic [ENTRY_W-1:0] fifo_head;
+  logic [BANKS-1:0] fifo_head_select;
   logic fifo_write_pointer;
   logic fifo_read_pointer;
   logic [1:0] fifo_count;
-  logic [1:0] fifo_count_next;
-  logic fifo_pop;
-  logic src_move;
+  logic [1:0] fifo_count_kept;
+  logic fifo_filled;
+  logic load_idle;
+  logic load_granted;
+  logic load_payload;
+  logic payload_clk;
   logic ready_q;
-  logic ready_next;
   logic [COUNT_W-1:0] outstanding;
   logic [COUNT_W-1:0] outstanding_next;
+  logic outstanding_room;
+
+  // Next values without and with the grant
+  // They are kept as nets, so that synthesis leaves the grant as the last
+  // select in front of each register instead of folding it into the logic.
+  (* keep *) logic idle_valid;
+  (* keep *) logic granted_valid;
+  (* keep *) logic [BANKS-1:0] idle_select;
+  (* keep *) logic [BANKS-1:0] granted_select;
+  (* keep *) logic idle_read_pointer;
+  (* keep *) logic granted_read_pointer;
+  (* keep *) logic [1:0] idle_count;
+  (* keep *) logic [1:0] granted_count;
+  (* keep *) logic idle_ready;
+  (* keep *) logic granted_ready;
   req_payload_t payload;
 
   // Port handshake
@@ -84,36 +105,77 @@ module pbf_ingress
     assign fifo_entry[i] = entry;
   end
 
-  // FIFO pointers
-  assign src_move = ~src_valid | src_ready;
-  assign fifo_pop = (fifo_count != 2'd0) & src_move;
-  assign fifo_count_next = fifo_count + 2'(allocate) - 2'(fifo_pop);
+  // FIFO head, decoded ahead of the grant
+  assign fifo_head = fifo_entry[fifo_read_pointer];
+  assign fifo_filled = fifo_count != 2'd0;
 
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fifo_head_select[b] = fifo_filled & (fifo_head[ENTRY_W-1:REQ_PAYLOAD_W] == BANK_W'(b));
+    end
+  end
+
+  // Next state without and with the grant
+  // Without a grant the source register moves only while it is empty, and
+  // with one it always moves, so a FIFO entry leaves whenever it holds one.
+  assign load_idle = fifo_filled & ~src_valid;
+  assign load_granted = fifo_filled;
+  assign fifo_count_kept = fifo_count + 2'(allocate);
+
+  assign idle_valid = src_valid | fifo_filled;
+  assign granted_valid = fifo_filled;
+  assign idle_select = src_valid ? src_bank_select : fifo_head_select;
+  assign granted_select = fifo_head_select;
+  assign idle_read_pointer = fifo_read_pointer ^ load_idle;
+  assign granted_read_pointer = fifo_read_pointer ^ load_granted;
+  assign idle_count = fifo_count_kept - 2'(load_idle);
+  assign granted_count = fifo_count_kept - 2'(load_granted);
+
+  // FIFO pointers, source register and ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write_pointer <= 1'b0;
-      fifo_read_pointer <= 1'b0;
-      fifo_count <= 2'd0;
     end else begin
       fifo_write_pointer <= fifo_write_pointer ^ allocate;
-      fifo_read_pointer <= fifo_read_pointer ^ fifo_pop;
-      fifo_count <= fifo_count_next;
     end
   end
 
-  // Crossbar source register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fifo_read_pointer <= 1'b0;
+      fifo_count <= 2'd0;
       src_valid <= 1'b0;
-    end else if (src_move) begin
-      src_valid <= fifo_count != 2'd0;
+      src_bank_select <= '0;
+      ready_q <= 1'b1;
+    end else if (src_ready) begin
+      fifo_read_pointer <= granted_read_pointer;
+      fifo_count <= granted_count;
+      src_valid <= granted_valid;
+      src_bank_select <= granted_select;
+      ready_q <= granted_ready;
+    end else begin
+      fifo_read_pointer <= idle_read_pointer;
+      fifo_count <= idle_count;
+      src_valid <= idle_valid;
+      src_bank_select <= idle_select;
+      ready_q <= idle_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      {src_bank, src_payload} <= fifo_entry[fifo_read_pointer];
-    end
+  // Source payload
+  // A clock gate takes the load, so the grant drives one gate enable instead
+  // of a hold mux on every payload flop.
+  assign load_payload = load_idle | (load_granted & src_ready);
+
+  pbf_clock_gate u_payload_gate (
+    .clk      (clk),
+    .enable   (load_payload),
+    .scan_en  (scan_en),
+    .gated_clk(payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    src_payload <= fifo_head[REQ_PAYLOAD_W-1:0];
   end
 
   // Outstanding commands
@@ -129,20 +191,15 @@ module pbf_ingress
 
   // Ready for the next cycle
   // It comes out of reset high, so the first edge after reset can take a command.
-  assign ready_next = (fifo_count_next < 2'(FIFO_DEPTH))
-                    & (outstanding_next < limit)
-                    & (outstanding_next < COUNT_W'(ROB_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= 1'b1;
-    end else begin
-      ready_q <= ready_next;
-    end
-  end
+  assign outstanding_room = (outstanding_next < limit) & (outstanding_next < COUNT_W'(ROB_DEPTH));
+  assign idle_ready = (idle_count < 2'(FIFO_DEPTH)) & outstanding_room;
+  assign granted_ready = (granted_count < 2'(FIFO_DEPTH)) & outstanding_room;
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) allocate |-> fifo_count < 2'(FIFO_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) allocate |-> outstanding < COUNT_W'(ROB_DEPTH));
+  ready_with_grant: assert property (@(posedge clk) disable iff (!rst_n) src_ready |-> src_valid);
+  select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (src_bank_select & (src_bank_select - BANKS'(1))) == '0);
+  select_valid: assert property (@(posedge clk) disable iff (!rst_n) src_valid == (src_bank_select != '0));
 
 endmodule

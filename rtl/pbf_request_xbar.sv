@@ -1,8 +1,9 @@
 // Request crossbar at the spine centre, with one round-robin arbiter per bank.
-// Each bank's arbiter grants one of the sources aimed at it while the bank
-// holds a credit, and the grant is that source's src_ready in the same cycle.
-// The granted command is muxed into the bank's request register. Credits
-// count free bank-queue entries and come back as pulses from the slice.
+// Each source sends a one-hot bank select, so a bank's requests are plain
+// wires. The bank's arbiter grants one of them while the bank holds a credit,
+// and the grant is that source's src_ready in the same cycle. The granted
+// command is muxed into the bank's request register. Credits count free
+// bank-queue entries and come back as pulses from the slice.
 module pbf_request_xbar
   import pbf_pkg::*;
 (
@@ -11,7 +12,7 @@ module pbf_request_xbar
 
   // Sources, one per engine
   input  logic [ENGINES-1:0]                    src_valid,
-  input  logic [ENGINES-1:0][BANK_W-1:0]        src_bank,
+  input  logic [ENGINES-1:0][BANKS-1:0]         src_bank_select,
   input  logic [ENGINES-1:0][REQ_PAYLOAD_W-1:0] src_payload,
   output logic [ENGINES-1:0]                    src_ready,
 
@@ -22,7 +23,8 @@ module pbf_request_xbar
   input  logic [BANKS-1:0]                      bank_credit
 );
 
-  localparam int unsigned CREDIT_W = $clog2(BANK_QUEUE_DEPTH + 1);
+  // Credit count, 0 to BANK_QUEUE_DEPTH
+  localparam int unsigned CREDIT_W = 3;
 
   logic [BANKS-1:0][ENGINES-1:0] grant;
 
@@ -36,8 +38,9 @@ module pbf_request_xbar
     logic [REQ_PAYLOAD_W-1:0] payload_mux;
 
     // Sources aimed at this bank
+    // The select is zero while its source is idle, so it needs no valid.
     for (genvar s = 0; s < ENGINES; s++) begin : g_source
-      assign request[s] = src_valid[s] & (src_bank[s] == BANK_W'(b));
+      assign request[s] = src_bank_select[s][b];
     end
 
     // Arbiter
@@ -109,7 +112,7 @@ module pbf_request_xbar
     end
   end
 
-  // One grant at most per source
+  // One grant at most per source, and a select only with a valid command
   for (genvar s = 0; s < ENGINES; s++) begin : g_source_check
     logic [BANKS-1:0] granted_by;
 
@@ -118,6 +121,8 @@ module pbf_request_xbar
     end
 
     single_grant: assert property (@(posedge clk) disable iff (!rst_n) (granted_by & (granted_by - BANKS'(1))) == '0);
+    select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (src_bank_select[s] & (src_bank_select[s] - BANKS'(1))) == '0);
+    select_valid: assert property (@(posedge clk) disable iff (!rst_n) src_valid[s] == (src_bank_select[s] != '0));
   end
 
 endmodule

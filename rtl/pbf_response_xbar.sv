@@ -1,6 +1,7 @@
 // Response crossbar at the spine centre: one round-robin arbiter per engine.
-// Each bank offers the head of its response queue to the engine it names.
-// The engine's arbiter pops one bank in the same cycle and the response is
+// Each bank offers the head of its response queue with a one-hot engine
+// select, so an engine's requests are plain wires. The engine's arbiter pops
+// one bank in the same cycle and the response is
 // muxed into the engine's response register, which writes its ROB. The ROB
 // never refuses, so there are no credits on this side.
 module pbf_response_xbar
@@ -11,7 +12,7 @@ module pbf_response_xbar
 
   // Bank response queue heads
   input  logic [BANKS-1:0]                      bank_rsp_valid,
-  input  logic [BANKS-1:0][BANK_W-1:0]          bank_rsp_engine,
+  input  logic [BANKS-1:0][ENGINES-1:0]         bank_rsp_engine_select,
   input  logic [BANKS-1:0][RSP_PAYLOAD_W-1:0]   bank_rsp_payload,
   output logic [BANKS-1:0]                      bank_rsp_pop,
 
@@ -27,8 +28,9 @@ module pbf_response_xbar
     logic [RSP_PAYLOAD_W-1:0] payload_mux;
 
     // Banks whose head is for this engine
+    // The select is zero while the queue is empty, so it needs no valid.
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign request[b] = bank_rsp_valid[b] & (bank_rsp_engine[b] == BANK_W'(e));
+      assign request[b] = bank_rsp_engine_select[b][e];
     end
 
     pbf_arbiter #(
@@ -71,7 +73,7 @@ module pbf_response_xbar
     end
   end
 
-  // One pop at most per bank
+  // One pop at most per bank, and a select only with a valid head
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
     logic [ENGINES-1:0] popped_by;
 
@@ -80,6 +82,8 @@ module pbf_response_xbar
     end
 
     single_pop: assert property (@(posedge clk) disable iff (!rst_n) (popped_by & (popped_by - ENGINES'(1))) == '0);
+    select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (bank_rsp_engine_select[b] & (bank_rsp_engine_select[b] - ENGINES'(1))) == '0);
+    select_valid: assert property (@(posedge clk) disable iff (!rst_n) bank_rsp_valid[b] == (bank_rsp_engine_select[b] != '0));
   end
 
 endmodule

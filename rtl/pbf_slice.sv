@@ -30,7 +30,7 @@ module pbf_slice
 
   // Crossbar source
   output logic                     src_valid,
-  output logic [BANK_W-1:0]        src_bank,
+  output logic [BANKS-1:0]         src_bank_select,
   output logic [REQ_PAYLOAD_W-1:0] src_payload,
   input  logic                     src_ready,
 
@@ -42,7 +42,7 @@ module pbf_slice
 
   // Bank response
   output logic                     bank_rsp_valid,
-  output logic [BANK_W-1:0]        bank_rsp_engine,
+  output logic [ENGINES-1:0]       bank_rsp_engine_select,
   output logic [RSP_PAYLOAD_W-1:0] bank_rsp_payload,
   input  logic                     bank_rsp_pop,
 
@@ -133,7 +133,7 @@ module pbf_slice
     .response_taken(response_taken),
     .limit         (core_limit),
     .src_valid     (src_valid),
-    .src_bank      (src_bank),
+    .src_bank_select(src_bank_select),
     .src_payload   (src_payload),
     .src_ready     (src_ready)
   );
@@ -167,7 +167,7 @@ module pbf_slice
     .bank_req_payload(bank_req_payload),
     .bank_credit     (bank_credit),
     .bank_rsp_valid  (bank_rsp_valid),
-    .bank_rsp_engine (bank_rsp_engine),
+    .bank_rsp_engine_select(bank_rsp_engine_select),
     .bank_rsp_payload(bank_rsp_payload),
     .bank_rsp_pop    (bank_rsp_pop),
     .done_valid      (done_valid),
