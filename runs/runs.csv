@@ -8,3 +8,8 @@ place,pbf,e275cfc-dirty,-851,-478633,-1,,,114603,23129,first top placement on th
 place,pbf,e275cfc-dirty,-655,-274520,-2,,,114598,23129,scan ports moved to the side nearer their slice; -363 without the core_rst_n paths (crossbar handshakes); area includes slices
 synth,pbf,e94d0a0-dirty,-261,,,,,59306,11894,slices timed by their slow view (area includes them); raw reset with an input delay of 555 ps
 synth,pbf,e94d0a0-dirty,0,0,,,,59321,11645,slices timed by their slow view (area includes them); resets bounded to one period; latest path the request handshake
+synth,pbf_slice,e1bdeb2-dirty,-23,,,,,6936,8036,one-hot crossbar selects and grant-last registers; select budgets 978 ps out and grants 958 ps in; slack by the synthesis estimate; area includes 5618 um2 of SRAM
+place,pbf_slice,e1bdeb2-dirty,-29,-554,-28,,,7406,,new handshake budgets with setup repair; synthesis folded the pop into an enable behind reserved[2]
+place,pbf_slice,e1bdeb2-dirty,14,0,-29,,,7426,11383,next values kept as nets so the grant and pop are the last select; setup repair 20 ps margin; ideal clocks; area includes SRAM
+synth,pbf,e1bdeb2-dirty,1,0,,,,59605,11819,one-hot selects and shallow arbiters; slices timed by their new slow view (area includes them); slack by the synthesis estimate
+place,pbf,e1bdeb2-dirty,-120,-773,-1,,,114861,23109,handshakes +126 (response) and +174 (request); worst paths core_rst_n to eng3_req_ready through the reset bypass; crossbar gates in their region; area includes slices

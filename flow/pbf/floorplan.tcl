@@ -128,16 +128,61 @@ proc port_flops {port direction} {
   return $flops
 }
 
+# Gates that feed a set of nets, back to the nearest flops, blocks and ports
+proc driving_logic {nets} {
+  set cells {}
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock] || [is_flop $inst]} {
+        continue
+      }
+      lappend cells $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 # Arbiters and crossbar muxes at the spine centre
+# The netlist keeps module names on registers only, so the arbiters and muxes
+# are found as the logic in front of the crossbar registers and of the slices'
+# grant pins.
 set crossbar {}
+set crossbar_inputs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [matches_any [$inst getName] $crossbar_patterns]} {
     lappend crossbar $inst
+    if {[is_flop $inst]} {
+      lappend crossbar_inputs [[$inst findITerm D] getNet]
+    }
   }
 }
 if {[llength $crossbar] == 0} {
   error "no crossbar cells match $crossbar_patterns"
 }
+dict for {engine inst} $slices {
+  foreach pin $grant_pins {
+    lappend crossbar_inputs [[$inst findITerm $pin] getNet]
+  }
+}
+set crossbar_logic [driving_logic $crossbar_inputs]
+puts "Crossbar: [llength $crossbar] registers, [llength $crossbar_logic] gates in front of them and of the grant pins"
+set crossbar [lsort -unique [concat $crossbar $crossbar_logic]]
 set spine_rows [expr {$spine_height - 2 * $edge_margin_y}]
 set crossbar_width [expr {[cell_area $crossbar] / $crossbar_density / $spine_rows}]
 set centre [expr {$die_width / 2}]

@@ -23,6 +23,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# Setup repair, with a margin for the wires that routing will add
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
 check_placement -verbose
 check_enable_tree scan_en 64
 

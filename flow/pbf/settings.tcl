@@ -10,6 +10,7 @@ set signal_rc_layer M4
 
 # Placement guidance at the spine
 set crossbar_patterns {u_request_xbar.* u_response_xbar.*}
+set grant_pins {src_ready bank_rsp_pop}
 set crossbar_density 0.45
 set pass_density 0.5
 set pass_stage_fractions {0.333 0.667}
@@ -45,3 +46,4 @@ set scan_column 20.0
 # Placement
 set place_density 0.5
 set routing_layers M2-M7
+set setup_margin 20

@@ -44,3 +44,4 @@ set scan_column 10.0
 # Placement
 set place_density 0.62
 set routing_layers M2-M5
+set setup_margin 20
