@@ -13,3 +13,4 @@ place,pbf_slice,e1bdeb2-dirty,-29,-554,-28,,,7406,,new handshake budgets with se
 place,pbf_slice,e1bdeb2-dirty,14,0,-29,,,7426,11383,next values kept as nets so the grant and pop are the last select; setup repair 20 ps margin; ideal clocks; area includes SRAM
 synth,pbf,e1bdeb2-dirty,1,0,,,,59605,11819,one-hot selects and shallow arbiters; slices timed by their new slow view (area includes them); slack by the synthesis estimate
 place,pbf,e1bdeb2-dirty,-120,-773,-1,,,114861,23109,handshakes +126 (response) and +174 (request); worst paths core_rst_n to eng3_req_ready through the reset bypass; crossbar gates in their region; area includes slices
+place,pbf,b730c13,-33,-139,-1,,,114783,,separate repair stage on the saved placement; worst paths core_rst_n to east engine outputs (611 ps bound); handshakes +117

@@ -14,7 +14,14 @@ gds = ["build/tech/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "build/tech/asap7/gd
 
 # Port budgets, derived in Constraints, "Slice ports"
 [[timing.port]]
-name = ["src_valid", "src_bank*", "src_payload*", "bank_rsp_valid", "bank_rsp_engine*", "bank_rsp_payload*"]
+name = ["src_bank_select*", "bank_rsp_engine_select*"]
+modes = ["func"]
+output_ns = [0.0, 0.978]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["src_valid", "src_payload*", "bank_rsp_valid", "bank_rsp_payload*"]
 modes = ["func"]
 output_ns = [0.0, 0.9]
 driver = "BUFx4_ASAP7_75t_R"
@@ -23,7 +30,7 @@ load_ff = 10
 [[timing.port]]
 name = ["src_ready", "bank_rsp_pop"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.958]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

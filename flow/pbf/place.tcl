@@ -45,5 +45,4 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay max -scenes ss -fields {fanout cap slew input} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-save_stage 4_place
-write_def $::env(BUILD_DIR)/4_place.def
+save_stage 4_3_place
