@@ -107,8 +107,11 @@ $(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/3_pins.odb flow/pbf/global_place.tcl
 $(TOP_BUILD)/4_2_scan.odb: $(TOP_BUILD)/4_1_global.odb flow/lib/scan.tcl flow/pbf/scan.tcl
 	$(call top_session,scan.tcl)
 
-$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/4_2_scan.odb flow/lib/checks.tcl flow/pbf/place.tcl
+$(TOP_BUILD)/4_3_place.odb: $(TOP_BUILD)/4_2_scan.odb flow/lib/checks.tcl flow/pbf/place.tcl
 	$(call top_session,place.tcl)
+
+$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.def &: $(TOP_BUILD)/4_3_place.odb flow/lib/checks.tcl flow/pbf/repair.tcl
+	$(call top_session,repair.tcl)
 
 # Pictures, drawn by OpenROAD from the DEF
 SLICE_PICTURE_PIXELS ?= 520
