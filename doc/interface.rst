@@ -277,10 +277,12 @@ Where requests meet
    * - Ring access against a core update
      - A read of ERRORS, READS, WRITES or ATOMICS returns a value that the
        register held at some time in the 8 ``ring_clk`` cycles before the
-       packet reached its node. A clear takes effect in the core within 8
-       ``ring_clk`` cycles of the write; commands that complete in that
-       window may or may not be counted. A LIMIT write takes effect in the
-       core within 8 ``ring_clk`` cycles; until then the old limit applies.
+       packet reached its node. A clear takes effect in the core exactly
+       once, within 8 ``ring_clk`` cycles of the write; commands that
+       complete in that window may or may not be counted. Two clears of one
+       register less than 8 ``ring_clk`` cycles apart may take effect as one.
+       A LIMIT write takes effect in the core within 8 ``ring_clk`` cycles;
+       until then the old limit applies.
    * - Core reset alone, in mid-traffic
      - From the first ``core_clk`` edge after ``core_rst_n`` falls, no
        request is taken and no response offered. Commands taken and not yet
@@ -288,19 +290,28 @@ Where requests meet
        them as lost. SRAM contents are kept. A word that a dropped command
        addressed holds either its value before that command or the value
        that the command would have written; every other word is unchanged.
-       Counters and error flags clear. The ring keeps running: LIMIT keeps
-       its value, and a ring access to ERRORS, READS, WRITES or ATOMICS
-       returns the error bit until the core has left reset and its first
-       copy has reached the ring (within 8 ``ring_clk`` cycles). The core's
-       copy of LIMIT restarts at ``ROB_DEPTH`` and returns to the ring's
-       value within 8 ``ring_clk`` cycles after the core leaves reset.
+       Counters and error flags clear. The ring keeps running and LIMIT
+       keeps its value. The ring sees the core reset at most 3 ``ring_clk``
+       cycles after ``core_rst_n`` falls; from then until the core has left
+       reset and its first copy has reached the ring (within 8 ``ring_clk``
+       cycles after the core leaves reset), an access to ERRORS, READS,
+       WRITES or ATOMICS returns the error bit and clears nothing. A clear
+       that reaches its node before the ring sees the reset returns without
+       the error bit, and clears nothing that is counted after the core
+       leaves reset. The core's copy of LIMIT restarts at ``ROB_DEPTH`` and
+       returns to the ring's value within 8 ``ring_clk`` cycles after the
+       core leaves reset.
    * - Ring reset alone, in mid-traffic
      - Packets in the ring are dropped and ``ring_out_valid`` is low from the
        first ``ring_clk`` edge after ``ring_rst_n`` falls. LIMIT returns to
        ``ROB_DEPTH``. The core keeps running with the limit it had; its copy
        follows the ring's ``ROB_DEPTH`` within 8 ``ring_clk`` cycles after
-       the ring leaves reset. Counters and error flags are unaffected. A
-       clear that was not yet delivered to the core may be lost.
+       the ring leaves reset. Counters and error flags are unaffected, and
+       no clear is applied by the ring reset. After the ring leaves reset,
+       an access to ERRORS, READS, WRITES or ATOMICS returns the error bit
+       and clears nothing until the ring has its first copy from the core
+       (within 8 ``ring_clk`` cycles, if the core is not in reset). A clear
+       that was not yet delivered to the core may be lost.
    * - First cycle after a reset
      - A request offered in the first cycle in which ``req_ready`` is high
        again is taken and answered as at any other time. A ring packet
@@ -421,8 +432,9 @@ write leaves the data as it came. ``ring_out_data`` is meaningless while
 A write to IDENTITY, or any access to numbers 6 to 15, sets the error bit and
 changes nothing. The counters and flags count commands executed by the bank
 of the slice, whichever engine sent them. A write to ERRORS, READS, WRITES or
-ATOMICS clears that register whatever the data; while the core is in reset
-it sets the error bit instead and clears nothing.
+ATOMICS clears that register whatever the data. While the ring has no
+current copy of the core registers (see the reset cases above), an access to
+them sets the error bit and a write clears nothing.
 
 Every value has exactly one owner domain. LIMIT lives in the ring domain and
 is copied to the core by a held-data handshake that repeats without end. The
