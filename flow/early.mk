@@ -3,7 +3,7 @@
 EARLY_SLICE ?= build/pbf_slice/synth/pbf_slice.v
 EARLY_TOP ?= build/pbf/synth/pbf.v
 
-.PHONY: early early-slice early-top size
+.PHONY: early early-slice early-top size size-test
 
 early: early-slice early-top
 
@@ -18,3 +18,9 @@ early-top: $(EARLY_TOP)
 size: build/pbf_slice/synth/pbf_slice.v build/pbf/synth/pbf.v
 	python3 scripts/size_report.py build/pbf_slice/synth/pbf_slice.v --json build/pbf_slice/synth/size.json
 	python3 scripts/size_report.py build/pbf/synth/pbf.v --json build/pbf/synth/size.json
+
+# The size check must refuse a netlist that holds an SLVT cell
+size-test:
+	@if python3 scripts/size_report.py tests/cases/size_slvt.v > build/size_test.log 2>&1; then \
+	  echo "size_report passed a netlist with an SLVT cell"; exit 1; \
+	else grep -m2 -i slvt build/size_test.log; echo "size_report refused the SLVT cell, as it must"; fi

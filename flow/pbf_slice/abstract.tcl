@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/pbf_slice/settings.tcl
 
 set corner $::env(CORNER)
-set libraries [expr {$corner eq "ss" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+set libraries [dict get [dict create ss $::env(SLOW_LIB_FILES) tt $::env(TYPICAL_LIB_FILES) ff $::env(FAST_LIB_FILES)] $corner]
 foreach library $libraries {
   read_liberty $library
 }
