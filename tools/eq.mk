@@ -15,13 +15,12 @@ comma := ,
 # inner wires.
 ifeq ($(EQ_SCAN),1)
 EQ_REMOVE := --remove-port scan_out
-EQ_COPY = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1); \
-	text = re.sub(r"\boutput(\s+\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text, count=1); \
-	open(sys.argv[2], "w").write(text)'
+EQ_COPY_SLICE = python3 scripts/netlist_drop_port.py pbf_slice scan_out
+EQ_COPY_TOP = python3 scripts/netlist_drop_port.py pbf scan_out
 else
 EQ_REMOVE :=
-EQ_COPY = cp
+EQ_COPY_SLICE = cp
+EQ_COPY_TOP = cp
 endif
 
 # eqcheck refuses paths through links, so each job runs in the real folder
@@ -55,7 +54,7 @@ endef
 # crossing check. scan_en is held at 0.
 eq-slice: $(EQ_SLICE_NETLIST) build/tech/manifest.json
 	rm -rf build/eq/pbf_slice && mkdir -p build/eq/pbf_slice/in
-	$(EQ_COPY) $(EQ_SLICE_NETLIST) build/eq/pbf_slice/in/netlist.v
+	$(EQ_COPY_SLICE) $(EQ_SLICE_NETLIST) build/eq/pbf_slice/in/netlist.v
 	cp -r $(EQ_SLICE_STAGES) build/eq/pbf_slice/in/stages
 	$(GATESYN) ref --top pbf_slice $(EQ_REMOVE) $(foreach lib,$(shell cat build/tech/liberty_SS.txt),--lib $(lib)) \
 		--findings build/eq/pbf_slice/in/findings.txt -o build/eq/pbf_slice/in/ref.v $(SYNTH_SLICE_RTL) \
@@ -67,7 +66,7 @@ eq-slice: $(EQ_SLICE_NETLIST) build/tech/manifest.json
 # The slices stay black boxes, compared at their pins.
 eq-top: $(EQ_TOP_NETLIST) build/tech/manifest.json
 	rm -rf build/eq/pbf && mkdir -p build/eq/pbf/in
-	$(EQ_COPY) $(EQ_TOP_NETLIST) build/eq/pbf/in/netlist.v
+	$(EQ_COPY_TOP) $(EQ_TOP_NETLIST) build/eq/pbf/in/netlist.v
 	cp -r $(EQ_TOP_STAGES) build/eq/pbf/in/stages
 	$(GATESYN) ref --top pbf $(EQ_REMOVE) --blackbox pbf_slice $(foreach lib,$(shell cat build/tech/liberty_SS.txt),--lib $(lib)) \
 		--findings build/eq/pbf/in/findings.txt -o build/eq/pbf/in/ref.v $(SYNTH_TOP_RTL) \

@@ -11,6 +11,7 @@ PNR_SC_LEF ?= $(PNR_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PNR_PLATFORM
 PNR_SRAM_LEF ?= $(PNR_PLATFORM)/lef/fakeram_256x64.lef
 PNR_SLOW_LIBS ?= $(shell cat $(TECH_DIR)/liberty_SS.txt 2>/dev/null)
 PNR_FAST_LIBS ?= $(shell cat $(TECH_DIR)/liberty_FF.txt 2>/dev/null)
+PNR_TYPICAL_LIBS ?= $(shell cat $(TECH_DIR)/liberty_TT.txt 2>/dev/null)
 
 SLICE_BUILD ?= build/pbf_slice
 SLICE_NETLIST ?= build/pbf_slice/synth/pbf_slice.v
@@ -22,6 +23,7 @@ TOP_SDC ?= constraints/pbf_func.sdc
 SLICE_LEF = $(SLICE_BUILD)/pbf_slice.lef
 SLICE_LIB_SS = $(SLICE_BUILD)/pbf_slice_ss.lib
 SLICE_LIB_FF = $(SLICE_BUILD)/pbf_slice_ff.lib
+SLICE_LIB_TT = $(SLICE_BUILD)/pbf_slice_tt.lib
 
 SLICE_SCRIPTS = flow/lib/setup.tcl flow/pbf_slice/settings.tcl
 TOP_SCRIPTS = flow/lib/setup.tcl flow/pbf/settings.tcl
@@ -34,7 +36,7 @@ define pnr_session
 	@FLOW_DIR=flow BUILD_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) THREADS=$(PNR_THREADS) \
 	PLATFORM_DIR=$(PNR_PLATFORM) TECH_LEF=$(PNR_TECH_LEF) SC_LEF="$(PNR_SC_LEF)" \
 	ADDITIONAL_LEFS="$(PNR_SRAM_LEF) $(6)" \
-	SLOW_LIB_FILES="$(PNR_SLOW_LIBS) $(7)" FAST_LIB_FILES="$(PNR_FAST_LIBS) $(8)" \
+	SLOW_LIB_FILES="$(PNR_SLOW_LIBS) $(7)" FAST_LIB_FILES="$(PNR_FAST_LIBS) $(8)" TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIBS)" \
 	CORNER=$(CORNER) \
 	$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(3)/logs/$(basename $(notdir $(2))).log flow/$(1)/$(2) \
 	  > /dev/null || { tail -20 $(3)/logs/$(basename $(notdir $(2))).log; exit 1; }
@@ -43,8 +45,8 @@ endef
 slice_session = $(call pnr_session,pbf_slice,$(1),$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
 top_session = $(call pnr_session,pbf,$(1),$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF),$(SLICE_LIB_SS),$(SLICE_LIB_FF))
 
-.PHONY: floorplan-slice power-slice pins-slice scan-slice place-slice abstract-slice picture-slice
-.PHONY: floorplan-top power-top pins-top scan-top place-top picture-top check-floorplan check-floorplan-test
+.PHONY: floorplan-slice power-slice pins-slice scan-slice global-slice place-slice abstract-slice picture-slice
+.PHONY: floorplan-top power-top pins-top scan-top place-top picture-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test
 
 # Slice stages
 floorplan-slice: $(SLICE_BUILD)/1_floorplan.odb
@@ -52,7 +54,7 @@ power-slice: $(SLICE_BUILD)/2_power.odb
 pins-slice: $(SLICE_BUILD)/3_pins.odb
 scan-slice: $(SLICE_BUILD)/4_2_scan.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
-abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
 picture-slice: runs/pbf_slice_place.png
 
 $(SLICE_BUILD)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_SCRIPTS) flow/lib/scan.tcl flow/pbf_slice/floorplan.tcl
@@ -70,15 +72,23 @@ $(SLICE_BUILD)/4_1_global.odb: $(SLICE_BUILD)/3_pins.odb flow/pbf_slice/global_p
 $(SLICE_BUILD)/4_2_scan.odb: $(SLICE_BUILD)/4_1_global.odb flow/lib/scan.tcl flow/pbf_slice/scan.tcl
 	$(call slice_session,scan.tcl)
 
+# Checked DEF and netlist after global placement, for CI's early sign-off,
+# equivalence and floorplan checks
+global-slice: $(SLICE_BUILD)/4_2_scan.def
+
+$(SLICE_BUILD)/4_2_scan.def $(SLICE_BUILD)/4_2_scan.v &: $(SLICE_BUILD)/4_2_scan.odb flow/lib/checks.tcl flow/pbf_slice/export_global.tcl
+	$(call slice_session,export_global.tcl)
+
 $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/4_place.def &: $(SLICE_BUILD)/4_2_scan.odb flow/lib/checks.tcl flow/pbf_slice/place.tcl
 	$(call slice_session,place.tcl)
 
 # The slice's views: one session a corner, from an SDC without driving cells
 $(SLICE_LEF): $(SLICE_BUILD)/4_place.odb flow/pbf_slice/abstract.tcl
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ss
+	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=tt
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ff
 
-$(SLICE_LIB_SS) $(SLICE_LIB_FF): $(SLICE_LEF)
+$(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF): $(SLICE_LEF)
 
 .PHONY: slice-view
 slice-view:
@@ -127,14 +137,21 @@ runs/pbf_place.png: $(TOP_BUILD)/4_place.def scripts/picture.tcl
 	  $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(TOP_BUILD)/logs/picture.log
 
 # Floorplan and scan targets on the placed DEFs
-check-floorplan: $(SLICE_BUILD)/4_place.def $(TOP_BUILD)/4_place.def
-	LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/4_place.def LEVEL=pbf_slice \
+CHECK_SLICE_DEF ?= $(SLICE_BUILD)/4_place.def
+CHECK_TOP_DEF ?= $(TOP_BUILD)/4_place.def
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(CHECK_SLICE_DEF)
+	LEFS="$(PICTURE_LEFS)" DEF=$(CHECK_SLICE_DEF) LEVEL=pbf_slice \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
-	LEFS="$(PICTURE_LEFS) $(SLICE_LEF)" DEF=$(TOP_BUILD)/4_place.def LEVEL=pbf \
+
+check-floorplan-top: $(CHECK_TOP_DEF)
+	LEFS="$(PICTURE_LEFS) $(SLICE_LEF)" DEF=$(CHECK_TOP_DEF) LEVEL=pbf \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a slice whose first SRAM is turned to face away from its channel
-check-floorplan-test: $(SLICE_BUILD)/4_place.def
+check-floorplan-test: $(CHECK_SLICE_DEF)
 	@mkdir -p $(SLICE_BUILD)/test
 	sed -E '0,/(fakeram_256x64 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FN/s//\1 N/' $< > $(SLICE_BUILD)/test/flipped.def
 	@if LEFS="$(PICTURE_LEFS)" DEF=$(SLICE_BUILD)/test/flipped.def LEVEL=pbf_slice \
