@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below comes with
+its failing case, the fix taken into the plan, and the test or run that
+covers it. The status column says whether that test or run exists and what
+it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 25 20 13
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - Plain writes took the SRAM at T+3, so on a bank seeing W R W R a read
+       landed on a write's slot every other command: 4 commands in 5 cycles
+       (6.4 accesses per cycle); R R R R W W W W gave 5.8, against 7.99.
+     - Full-word writes use the SRAM at their issue edge; only
+       read-modify-writes write back at T+3. A full write that matches a
+       read-modify-write issued one or two cycles earlier waits for its
+       write-back.
+     - ``+test=workload`` (W R W R, four reads then four writes, random mix)
+       with its ``accesses_per_cycle`` figure; the bank-pipeline model with
+       write-then-read turnarounds.
+     - see table note
+   * - R2
+     - serious
+     - ``req_ready`` followed only the ROB. Engines 1 and 2 send to bank 5
+       together; engine 2 is refused but takes another request into an
+       ingress register that is still full. A command is lost and engine 2
+       hangs.
+     - A small ingress FIFO that flows through to the source register;
+       registered ``req_ready``, low when the FIFO could not take one more
+       command without a grant, when no ROB entry is free, or at the
+       outstanding limit.
+     - ``+test=backpressure`` (all engines on one bank with ``rsp_ready``
+       held low on some); the message model with crossbar refusal.
+     - see table note
+   * - R3
+     - serious (specification)
+     - The ordering rule implied that earlier arrival wins. With the bank's
+       credits used up, engine 0's write waits, engine 1's arrives a cycle
+       later and round robin grants it first. Correct hardware would fail a
+       model built on arrival order.
+     - Commands from different engines to one word take effect in grant
+       order, which is free at the ports; the order is fixed only when one
+       engine sends after it has the other's response. The reference model
+       accepts any order that keeps each engine's own order.
+     - ``+test=collisions`` with credits exhausted; the message model with
+       credits; ``+test=cases`` replaying the model's counterexamples.
+     - see table note
+   * - R4
+     - serious
+     - SRAM clock pins on a later branch: 50 ps macro hold plus 8 ps
+       uncertainty against an LVT flop's 27 to 44 ps clock-to-output at FF
+       gives -14 to -31 ps with no skew, on about 600 pins a slice.
+     - SRAM clock pins on an earlier branch, about 40 to 60 ps at SS; delay
+       cells for what remains.
+     - Slice hold at FF after the clock tree, with the count of hold
+       buffers on SRAM inputs, recorded in ``runs/``.
+     - open: the clock tree is built in the first full pass
+   * - R5
+     - serious
+     - One band of eight 16.72 um macros takes 134 um of a 140 um slice,
+       leaving about 1.5 um for each pin channel, which needs at least
+       2.9 um at full track use and 8 um or more in practice.
+     - SRAMs as a block of two bands of four mirrored pairs (about
+       87 x 90 um); ROB column beside it; bank logic in the strip to the
+       spine.
+     - Slice floorplan and placement with its layout picture; global route
+       at 53% with no overflow.
+     - see table note
+   * - R6
+     - serious
+     - The kit's model of ``fakeram_256x64`` ORs each write into the old
+       word, so 8'hFF then 8'h00 reads back 8'hFF and no write can be
+       tested.
+     - The project's own model (a write replaces the word), named for every
+       simulation; the read register loads only after a read.
+     - ``+test=overwrite`` (ones, then zeros, by full and partial writes);
+       the same runs at gate level.
+     - see table note
+   * - R7
+     - serious
+     - The control limit had copies in both reset domains moved only by a
+       write pulse, so after a core reset alone the core copy was the
+       default while the ring read another value.
+     - Every value has one owner. LIMIT lives in the ring domain and is
+       copied by a handshake that repeats without end; flags and counters
+       live in the core; a ring access to a core register during core reset
+       returns an error.
+     - ``+test=core_reset`` and ``+test=ring_reset``, each with a read-back
+       of LIMIT and the flags and an access in the first cycle after reset.
+     - see table note
+   * - R8
+     - serious
+     - Every flop after the synchronizer used a synchronous reset reached
+       through pipeline registers, so up to three requests per engine were
+       taken after ``core_rst_n`` fell and then dropped without a response.
+     - Synchronizer and distribution flops clear asynchronously (not
+       scanned); handshake outputs at the ports are gated by the distributed
+       reset level.
+     - ``+test=core_reset`` and ``+test=ring_reset`` check that no transfer
+       is taken from the first edge after the reset falls.
+     - see table note
+   * - R9
+     - minor
+     - The plan kept the spare latency cycle for a repeater on a crossbar
+       leg, which would make the credit loop five cycles (6.4 accesses per
+       cycle with four credits) or the ready handshake two cycles.
+     - The spare cycle is latency margin only; any added stage comes with a
+       skid buffer and a deeper bank queue.
+     - Placed timing of the crossbar handshake paths, recorded in ``runs/``.
+     - see table note
+   * - R10
+     - minor
+     - The ceiling ``cells`` in the specification is twice each level's
+       estimate, so a slice of 60,000 cells would pass the size check.
+     - Not adopted: the ceiling stays, because synthesis settings alone move
+       the count by half. The estimates (21,000 and 17,000) are tracked by
+       the project's size script, and ``ROB_DEPTH`` is set to come nearest.
+     - Size script in CI against the estimates.
+     - see table note
