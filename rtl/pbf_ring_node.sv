@@ -1,9 +1,8 @@
-// Ring node of a slice: one register stage on ring_clk. A packet that arrives
-// with hop 0 and ack 0 is served here and leaves with ack set. Every packet
-// leaves with its hop decremented. LIMIT lives here, and the core registers are
-// read from the copy that the core sends over. Clears and the limit go to the
-// core as the next state of LIMIT and of the pending clear mask, so that the
-// handshake can carry a write on the edge at which it happens.
+// Ring node of a slice: one register stage on ring_clk that serves a packet
+// arriving with hop 0 and ack 0 and decrements the hop of every packet. LIMIT
+// lives here, and the core registers are read from the copy that the core sends
+// over. A clear sets that register's request bit to the opposite of the bit last
+// sent, and the core clears where a captured bit differs from its own.
 module pbf_ring_node
   import pbf_pkg::*;
 #(
@@ -21,6 +20,7 @@ module pbf_ring_node
 
   // Copy of the core registers
   input  logic                   core_busy,
+  input  logic                   copy_update,
   input  logic [1:0]             core_error_flags,
   input  logic [ADDR_W-1:0]      core_error_address,
   input  logic [31:0]            core_reads,
@@ -30,6 +30,8 @@ module pbf_ring_node
   // To the core, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
   output logic [ROB_INDEX_W:0]   limit_next,
   output logic [3:0]             clear_next,
+  output logic                   clear_aligned,
+  output logic                   busy_seen,
   input  logic                   core_load
 );
 
@@ -40,16 +42,26 @@ module pbf_ring_node
   ring_packet_t packet_out;
   logic access;
   logic limit_in_range;
+  logic core_register;
+  logic [1:0] core_index;
+  logic core_unavailable;
+  logic clear_write;
   logic failed;
   logic [RING_DATA_W-1:0] read_value;
   logic [LIMIT_W-1:0] limit;
-  logic [3:0] clear_pending;
   logic [3:0] clear_request;
+  logic [3:0] clear_sent;
+  logic aligned;
+  logic copy_seen;
+  logic copy_valid;
   logic out_valid;
 
   assign packet_in = ring_in_data;
   assign access = ring_in_valid & (packet_in.hop == '0) & ~packet_in.ack;
   assign limit_in_range = (packet_in.data >= 32'd1) & (packet_in.data <= 32'(ROB_DEPTH));
+
+  // The core registers answer only with a fresh copy, outside a core reset
+  assign core_unavailable = core_busy | ~copy_valid | ~aligned;
 
   // Register read and access errors
   always_comb begin
@@ -66,19 +78,19 @@ module pbf_ring_node
       end
       REG_ERRORS: begin
         read_value = {2'b0, core_error_address, 14'b0, core_error_flags};
-        failed = core_busy;
+        failed = core_unavailable;
       end
       REG_READS: begin
         read_value = core_reads;
-        failed = core_busy;
+        failed = core_unavailable;
       end
       REG_WRITES: begin
         read_value = core_writes;
-        failed = core_busy;
+        failed = core_unavailable;
       end
       REG_ATOMICS: begin
         read_value = core_atomics;
-        failed = core_busy;
+        failed = core_unavailable;
       end
       default: begin
         failed = 1'b1;
@@ -130,26 +142,53 @@ module pbf_ring_node
     end
   end
 
-  // Clears for the core
-  // The handshake takes clear_next when it loads, which empties the pending mask.
+  // Clear requests
+  // Every load reaches the core in order, so the bits last sent are the ones
+  // the core holds once it captures them. Writing the opposite of those bits
+  // makes all writes before the next load one clear.
+  assign core_register = (packet_in.address >= REG_ERRORS) & (packet_in.address <= REG_ATOMICS);
+  assign core_index = 2'(packet_in.address - REG_ERRORS);
+  assign clear_write = access & packet_in.write & core_register & ~core_unavailable;
+
   always_comb begin
-    clear_request = '0;
-    if (access && packet_in.write && !core_busy) begin
-      clear_request[0] = packet_in.address == REG_ERRORS;
-      clear_request[1] = packet_in.address == REG_READS;
-      clear_request[2] = packet_in.address == REG_WRITES;
-      clear_request[3] = packet_in.address == REG_ATOMICS;
+    clear_next = clear_request;
+    if (clear_write) begin
+      clear_next[core_index] = ~clear_sent[core_index];
     end
   end
 
-  assign clear_next = clear_pending | clear_request;
-
+  // The first load after a reset goes with aligned low, so that the core
+  // takes the reset request bits without clearing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_pending <= '0;
+      clear_request <= '0;
+      clear_sent <= '0;
+      aligned <= 1'b0;
     end else begin
-      clear_pending <= core_load ? 4'b0 : clear_next;
+      clear_request <= clear_next;
+      if (core_load) begin
+        clear_sent <= clear_next;
+        aligned <= 1'b1;
+      end
     end
   end
+
+  assign clear_aligned = aligned;
+  assign busy_seen = core_busy;
+
+  // Copy freshness
+  // The first copy after a reset may have waited in the handshake through the
+  // whole reset, so the node trusts the copy only from the second one on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_seen <= 1'b0;
+      copy_valid <= 1'b0;
+    end else if (copy_update) begin
+      copy_seen <= 1'b1;
+      copy_valid <= copy_seen;
+    end
+  end
+
+  pending_needs_alignment: assert property (@(posedge clk) disable iff (!rst_n) clear_request != clear_sent |-> aligned);
 
 endmodule

@@ -65,7 +65,7 @@ module pbf_slice
 
 
   localparam int unsigned LIMIT_W = ROB_INDEX_W + 1;
-  localparam int unsigned CONTROL_W = 4 + LIMIT_W;
+  localparam int unsigned CONTROL_W = 2 + 4 + LIMIT_W;
   localparam int unsigned STATUS_COPY_W = 2 + ADDR_W + 3 * 32;
 
   logic core_reset_n;
@@ -79,12 +79,17 @@ module pbf_slice
   logic [WORD_W-1:0] done_word;
   logic [LIMIT_W-1:0] ring_limit_next;
   logic [3:0] ring_clear_next;
+  logic ring_clear_aligned;
+  logic ring_busy_seen;
   logic control_load;
   logic [CONTROL_W-1:0] control_core;
   logic control_update;
   logic [LIMIT_W-1:0] core_limit;
-  logic [3:0] core_clear_mask;
+  logic [3:0] core_clear_request;
+  logic core_clear_aligned;
+  logic core_busy_seen;
   logic status_load;
+  logic status_update;
   logic copy_pending;
   logic core_busy;
   logic [1:0] error_flags;
@@ -186,7 +191,9 @@ module pbf_slice
     .done_status  (done_status),
     .done_word    (done_word),
     .clear_valid  (control_update),
-    .clear_mask   (core_clear_mask),
+    .clear_aligned(core_clear_aligned),
+    .busy_seen    (core_busy_seen),
+    .clear_request(core_clear_request),
     .copy_load    (status_load),
     .copy_pending (copy_pending),
     .error_flags  (error_flags),
@@ -196,7 +203,7 @@ module pbf_slice
     .atomics      (atomics)
   );
 
-  // LIMIT and clears, ring to core
+  // LIMIT and clear requests, ring to core
   pbf_handshake #(
     .WIDTH      (CONTROL_W),
     .RESET_DATA (1'b1),
@@ -205,7 +212,7 @@ module pbf_slice
     .scan_en   (scan_en),
     .src_clk   (ring_clk),
     .src_rst_n (ring_reset_n),
-    .src_data  ({ring_clear_next, ring_limit_next}),
+    .src_data  ({ring_busy_seen, ring_clear_aligned, ring_clear_next, ring_limit_next}),
     .src_load  (control_load),
     .dst_clk   (core_clk),
     .dst_rst_n (core_reset_n),
@@ -213,8 +220,7 @@ module pbf_slice
     .dst_update(control_update)
   );
 
-  assign core_limit = control_core[LIMIT_W-1:0];
-  assign core_clear_mask = control_core[CONTROL_W-1:LIMIT_W];
+  assign {core_busy_seen, core_clear_aligned, core_clear_request, core_limit} = control_core;
 
   // Counters and flags, core to ring
   assign status_core = {error_flags, error_address, reads, writes, atomics};
@@ -230,7 +236,7 @@ module pbf_slice
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_reset_n),
     .dst_data  (status_ring),
-    .dst_update()
+    .dst_update(status_update)
   );
 
   assign {ring_error_flags, ring_error_address, ring_reads, ring_writes, ring_atomics} = status_ring;
@@ -253,6 +259,7 @@ module pbf_slice
     .ring_out_valid    (ring_out_valid),
     .ring_out_data     (ring_out_data),
     .core_busy         (core_busy),
+    .copy_update       (status_update),
     .core_error_flags  (ring_error_flags),
     .core_error_address(ring_error_address),
     .core_reads        (ring_reads),
@@ -260,6 +267,8 @@ module pbf_slice
     .core_atomics      (ring_atomics),
     .limit_next        (ring_limit_next),
     .clear_next        (ring_clear_next),
+    .clear_aligned     (ring_clear_aligned),
+    .busy_seen         (ring_busy_seen),
     .core_load         (control_load)
   );
 

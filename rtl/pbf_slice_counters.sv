@@ -1,7 +1,8 @@
 // Core-side ring registers: READS, WRITES, ATOMICS and the ERRORS flags with
-// the address of the first failing command, counted from the bank's completions
-// and cleared by the mask that the ring sends. copy_pending tells the ring that
-// its copy of these registers predates the last core reset.
+// the address of the first failing command, counted from the bank's completions.
+// A register is cleared when its request bit from the ring differs from the one
+// applied last. copy_pending tells the ring that its copy predates the last core
+// reset, or that the core has not yet taken over the ring's request bits.
 module pbf_slice_counters
   import pbf_pkg::*;
 (
@@ -15,9 +16,11 @@ module pbf_slice_counters
   input  logic [STATUS_W-1:0] done_status,
   input  logic [WORD_W-1:0]   done_word,
 
-  // Clear from the ring, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
+  // Clear requests from the ring, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
   input  logic                clear_valid,
-  input  logic [3:0]          clear_mask,
+  input  logic                clear_aligned,
+  input  logic                busy_seen,
+  input  logic [3:0]          clear_request,
 
   // Copy to the ring
   input  logic                copy_load,
@@ -31,6 +34,9 @@ module pbf_slice_counters
   output logic [31:0]         atomics
 );
 
+  logic [3:0] clear_applied;
+  logic adopting;
+  logic [3:0] clear_mask;
   logic clear_errors;
   logic clear_reads;
   logic clear_writes;
@@ -41,15 +47,34 @@ module pbf_slice_counters
   logic count_write;
   logic count_atomic;
   logic copy_launched;
+  logic copy_acknowledged;
   logic done_q;
   logic [OPCODE_W-1:0] opcode_q;
   logic [STATUS_W-1:0] status_q;
   logic [WORD_W-1:0] word_q;
 
-  assign clear_errors = clear_valid & clear_mask[0];
-  assign clear_reads = clear_valid & clear_mask[1];
-  assign clear_writes = clear_valid & clear_mask[2];
-  assign clear_atomics = clear_valid & clear_mask[3];
+  // Clear requests
+  // After a reset every capture is taken as applied without a clear, up to the
+  // first one loaded while the ring saw the core busy. That one holds every
+  // clear that the ring accepted before the reset, which the reset has done.
+  assign clear_mask = (clear_valid & clear_aligned & ~busy_seen & ~adopting) ? clear_request ^ clear_applied : 4'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_applied <= '0;
+      adopting <= 1'b1;
+    end else if (clear_valid) begin
+      clear_applied <= clear_request;
+      if (busy_seen) begin
+        adopting <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_errors = clear_mask[0];
+  assign clear_reads = clear_mask[1];
+  assign clear_writes = clear_mask[2];
+  assign clear_atomics = clear_mask[3];
 
   // Completion register
   // The bank's pulse is registered once here so that the decode stays off
@@ -120,14 +145,19 @@ module pbf_slice_counters
 
   // Copy freshness
   // After a reset the ring must not trust its copy until a copy launched
-  // after the reset has been acknowledged, which is the second load.
+  // after the reset has been acknowledged, which is the second load. The ring
+  // also refuses clears until the request bits have been taken over.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_launched <= 1'b0;
+      copy_acknowledged <= 1'b0;
       copy_pending <= 1'b1;
-    end else if (copy_load) begin
-      copy_launched <= 1'b1;
-      if (copy_launched) begin
+    end else begin
+      if (copy_load) begin
+        copy_launched <= 1'b1;
+        copy_acknowledged <= copy_launched;
+      end
+      if (copy_acknowledged && !adopting) begin
         copy_pending <= 1'b0;
       end
     end
