@@ -6,8 +6,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan and test off in functional mode, so that shift paths and the
-# reset bypass are not timed here.
+# Scan and test off in functional mode, so that shift paths are not timed
+# here.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

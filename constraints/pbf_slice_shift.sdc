@@ -6,8 +6,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift with the reset synchronizers bypassed, so that only the chains
-# and the tester's direct reset are timed here.
+# Shift with the distributed resets held inactive, so that only the chains
+# and the clear pins of the unscanned reset stages are timed here.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -84,9 +84,10 @@ close before the next edge. Each reset therefore has a ``set_max_delay
 -ignore_clock_latency`` of one period of its clock from the port, which
 includes the output delay of the handshake it closes (so ``core_rst_n`` to
 ``eng<e>_req_ready`` has 1111 - 500 = 611 ps), and no hold or removal check,
-since the release passes the two-stage synchronizer. In ``shift`` the tester
-drives the resets directly through the bypass, so they are timed as ordinary
-inputs with the mode's budget.
+since the release passes the two-stage synchronizer. In ``shift``
+``test_mode`` holds the distributed levels inactive, and the reset ports reach
+only the clear pins of the unscanned reset stages, so they are timed as
+ordinary inputs with the mode's budget.
 
 Slice ports
 -----------

@@ -47,8 +47,10 @@ the fifth such edge. The ring domain leaves reset likewise at the fourth
 rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and a
 packet entering on the next edge is taken.
 
-With ``test_mode`` high the reset ports act directly, without synchronizers,
-so that a tester controls them.
+With ``test_mode`` high the distributed reset levels are held inactive, so
+that scan capture is not disturbed from the reset pins. The reset ports then
+clear only the synchronizer and distribution registers, which are not
+scanned.
 
 Top ports
 ---------
@@ -134,7 +136,7 @@ Engine ``e`` (0 to 7) is attached to slice ``e``.
    * - ``test_mode``
      - in
      - 1
-     - Test mode (reset synchronizers bypassed). 0 in ``func``.
+     - Test mode (distributed resets held inactive). 0 in ``func``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 10, 10

@@ -24,7 +24,7 @@ Levels
      - bank of eight ``fakeram_256x64``, bank queue and lock table, atomic
        ALU, response queue, ingress FIFO and reorder buffer (ROB) of its
        engine, ring node
-     - 21,000
+     - 21,000 (about 9,800 as synthesized, see below)
      - 42,000
    * - ``pbf``
      - request and response crossbars with 16 round-robin arbiters,
@@ -110,9 +110,13 @@ let a bank take one command per cycle.
 
 *ROB.* An entry is busy from edge 0 until the engine takes the response at
 edge 11 and can be reused at edge 12, so one access per cycle needs at least
-12 entries. ``ROB_DEPTH`` is a parameter from 8 to 32. It is set after the
-first synthesis to the value that brings the slice nearest 21,000 cells,
-never below 12.
+12 entries. ``ROB_DEPTH`` is a parameter from 8 to 32, set from the first
+synthesis to the value that brings the slice nearest 21,000 cells, never
+below 12. The slice came out far smaller than that estimate at every depth
+(6,868 cells at 8, 7,933 at 16, 9,826 at 32), so ``ROB_DEPTH`` is 32, the
+end of the range nearest the estimate, and the planned slice size is
+corrected to about 9,800 cells. Both rules agree on 32, and no logic is
+added to reach a size.
 
 *Response queue.* A bank issues only when a response-queue entry is reserved
 for it, so a stopped engine never blocks a bank. An entry is reserved from
@@ -190,7 +194,10 @@ Floorplan
 Sizes from the estimates: a slice holds about 3,700 scan flops (SDFHx1,
 0.36 um2) and 17,000 gates (about 0.09 um2 on average), so 2,900 um2 of
 cells, and 5,618 um2 of SRAM (8 x 16.72 x 42 um). At 53% utilization the
-core is about 16,000 um2, near 140 x 115 um.
+core is about 16,000 um2, near 140 x 115 um. The synthesized slice is
+smaller (about 4,500 flops and 5,300 other cells at ``ROB_DEPTH`` 32), so the
+floorplan document derives the real core from the netlist's cell area, and
+the top's outline follows from it.
 
 Eight macros in one band would take 134 um of the 140 um width and leave no
 room for their pin channels. Inside a slice the SRAMs therefore form a block

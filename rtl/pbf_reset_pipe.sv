@@ -16,7 +16,8 @@ module pbf_reset_pipe (
     end
   end
 
-  // Tester drives the reset directly
-  assign rst_n_out = test_mode ? rst_n : stage;
+  // Scan capture must not be reset from the pin, so test mode holds the
+  // distributed level inactive. The raw reset then reaches only clear pins.
+  assign rst_n_out = stage | test_mode;
 
 endmodule

@@ -1,7 +1,7 @@
 // Reset roots: one synchronizer per domain, then one distribution register
 // per destination so that every slice and the top's crossbars see the same
 // depth. All of these flops clear asynchronously, so a reset asserts at once
-// everywhere, and test_mode bypasses them.
+// everywhere, and test_mode holds them inactive.
 module pbf_reset_tree
   import pbf_pkg::*;
 (

@@ -3,7 +3,7 @@
 module pbf_slice
   import pbf_pkg::*;
 #(
-  parameter int unsigned ROB_DEPTH = 16
+  parameter int unsigned ROB_DEPTH = 32
 ) (
   // Clocks and resets
   input  logic                     core_clk,

@@ -14,3 +14,6 @@ place,pbf_slice,e1bdeb2-dirty,14,0,-29,,,7426,11383,next values kept as nets so 
 synth,pbf,e1bdeb2-dirty,1,0,,,,59605,11819,one-hot selects and shallow arbiters; slices timed by their new slow view (area includes them); slack by the synthesis estimate
 place,pbf,e1bdeb2-dirty,-120,-773,-1,,,114861,23109,handshakes +126 (response) and +174 (request); worst paths core_rst_n to eng3_req_ready through the reset bypass; crossbar gates in their region; area includes slices
 place,pbf,b730c13,-33,-139,-1,,,114783,,separate repair stage on the saved placement; worst paths core_rst_n to east engine outputs (611 ps bound); handshakes +117
+synth,pbf_slice,36024ba-dirty,-36,,,,,7391,9823,ROB_DEPTH 32; slack by the synthesis estimate; area includes 5618 um2 of SRAM
+place,pbf_slice,36024ba-dirty,-10,-19,-36,,,8019,,ROB_DEPTH 32; die 129.7 x 116.6 um at 54%; grant paths into the response queue and ingress; area includes SRAM
+place,pbf,36024ba-dirty,107,0,-3,,,123970,,reset bypass replaced by an OR; die 545.8 x 298.1 um; every core_clk path +107 or better; area includes slices

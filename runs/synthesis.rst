@@ -213,3 +213,14 @@ and the SRAM enables through the clear pins of the distribution stages. That
 is the specified behaviour (a reset asserts at once everywhere), so the
 resets are listed as "other" with that reason, and the check then passes.
 These runs had no layout, so the final netlist must be judged again.
+
+Reorder depth
+-------------
+
+With the ring-node fix in (commit 36024ba), ``ROB_DEPTH`` was set to 32, the
+depth in the range 8 to 32 that brings the slice nearest its 21,000-cell
+estimate, and well above the 12 entries that one access per cycle needs.
+The slice then synthesized to 9,823 cells (4,527 flip-flops, 80 clock gates,
+92.0% RVT, no SLVT). Synthesis's own estimate of the layout missed the
+clock by 36 ps on the grant ``bank_rsp_pop`` into the clock-gate enable of
+the response queue's head, a path that the placement repair then owns.

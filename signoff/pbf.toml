@@ -45,7 +45,7 @@ reason = "assert at once through the clearing synchronizer and distribution stag
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
+reason = "test_mode holds the distributed resets inactive; the reset ports then reach only the clear pins of the unscanned synchronizer and distribution stages"
 
 [[inserted]]
 hold = { scan_en = 0 }
