@@ -65,20 +65,24 @@ rounds the width up to a whole site (0.054 um), with 0.54 um between core
 and die on every side. The width is held at 112 um at least, which leaves the
 ROB column 25 um beside the SRAM block.
 
-=============================== ================ ========================
-Figure                          Plan estimate    First synthesis
-=============================== ================ ========================
-cell area after scan (um2)      2,900            1,659
-SRAM area (um2)                 5,618            5,618
-core (um)                       140 x 115.6      118.85 x 115.56
-die (um)                        141 x 116.6      119.93 x 116.64
-ROB column width (um)           53               32
-=============================== ================ ========================
+=============================== ============= ============= ==============
+Figure                          Plan estimate First          ``ROB_DEPTH``
+                                              synthesis     32
+=============================== ============= ============= ==============
+cell area after scan (um2)      2,900         1,659         2,257
+SRAM area (um2)                 5,618         5,618         5,618
+core (um)                       140 x 115.6   118.85 x      128.63 x
+                                              115.56        115.56
+die (um)                        141 x 116.6   119.93 x      129.71 x
+                                              116.64        116.64
+ROB column width (um)           53            32            42
+=============================== ============= ============= ==============
 
-The first synthesis gave about 7,800 cells where the plan expected 21,000,
-so the slice came out 21 um narrower than planned. ``ROB_DEPTH`` moves this
-figure most, and the core is sized afresh from each netlist until RTL
-freeze.
+The first synthesis gave about 7,800 cells (``ROB_DEPTH`` 16) where the plan
+expected 21,000, so the slice came out 21 um narrower than planned.
+``ROB_DEPTH`` is now 32, the depth nearest the estimate, and the slice is
+9,800 cells; its die is 129.71 x 116.64 um (run ``runs/place_5.rst``). The
+core is sized afresh from each netlist until RTL freeze.
 
 Pins
 ~~~~
@@ -119,7 +123,7 @@ Outline
 ================================= ============= ===========================
 Item                              Size (um)     Reason
 ================================= ============= ===========================
-slice                             119.93 x      from the slice's abstract
+slice                             129.71 x      from the slice's abstract
                                   116.64
 gap between slices in a row       5.4           ring and scan wires only,
                                                 no cells
@@ -127,8 +131,8 @@ west and east margin              5.4           no rows
 north and south margin            2.16          engine pins straight over
                                                 the slice pins
 spine height                      60.48         see below
-die                               506.74 x
-                                  298.08
+die                               545.83 x      four slices, three gaps
+                                  298.08        and two margins
 ================================= ============= ===========================
 
 The spine height is set by the west edge. It carries 528 pass-through
@@ -137,7 +141,7 @@ inputs, 88 ring ports, 4 clocks and resets and about ten test ports, about
 one micron of edge takes 12 pins, so the pins need 52 um. With the 2.16 um
 halos at the slice edges this gives 60.48 um (224 rows). The horizontal
 buses then run on M6 over the spine and over the slices, which use nothing
-above M5. With the narrower slice the die is 1.7 times as wide as tall
+above M5. With the narrower slice the die is 1.83 times as wide as tall
 rather than twice.
 
 Placement guidance
