@@ -29,7 +29,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
      - ``+test=workload`` (W R W R, four reads then four writes, random mix)
        with its ``accesses_per_cycle`` figure; the bank-pipeline model with
        write-then-read turnarounds.
-     - see table note
+     - passes: 8.00 accesses per cycle over all three patterns (sign-off bench run at commit 41fe1c5); the pipeline model finds no error
    * - R2
      - serious
      - ``req_ready`` followed only the ROB. Engines 1 and 2 send to bank 5
@@ -42,7 +42,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        outstanding limit.
      - ``+test=backpressure`` (all engines on one bank with ``rsp_ready``
        held low on some); the message model with crossbar refusal.
-     - see table note
+     - passes: ``+test=backpressure`` and the message model; case ``r2_refused_source``
    * - R3
      - serious (specification)
      - The ordering rule implied that earlier arrival wins. With the bank's
@@ -55,7 +55,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        accepts any order that keeps each engine's own order.
      - ``+test=collisions`` with credits exhausted; the message model with
        credits; ``+test=cases`` replaying the model's counterexamples.
-     - see table note
+     - passes: ``+test=collisions`` and the message model; case ``r3_grant_order_credits``
    * - R4
      - serious
      - SRAM clock pins on a later branch: 50 ps macro hold plus 8 ps
@@ -76,7 +76,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        spine.
      - Slice floorplan and placement with its layout picture; global route
        at 53% with no overflow.
-     - see table note
+     - passes: slice placed at 54% with its picture (``runs/place_5.rst``) and globally routed with no overflow (``runs/grt_slice_1.rst``); detailed route open
    * - R6
      - serious
      - The kit's model of ``fakeram_256x64`` ORs each write into the old
@@ -86,7 +86,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        simulation; the read register loads only after a read.
      - ``+test=overwrite`` (ones, then zeros, by full and partial writes);
        the same runs at gate level.
-     - see table note
+     - partly: ``+test=overwrite`` passes on the RTL; gate-level runs not done yet
    * - R7
      - serious
      - The control limit had copies in both reset domains moved only by a
@@ -98,7 +98,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        returns an error.
      - ``+test=core_reset`` and ``+test=ring_reset``, each with a read-back
        of LIMIT and the flags and an access in the first cycle after reset.
-     - see table note
+     - passes since commit 36024ba (both runs failed before it)
    * - R8
      - serious
      - Every flop after the synchronizer used a synchronous reset reached
@@ -109,7 +109,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        reset level.
      - ``+test=core_reset`` and ``+test=ring_reset`` check that no transfer
        is taken from the first edge after the reset falls.
-     - see table note
+     - passes since commit 36024ba
    * - R9
      - minor
      - The plan kept the spare latency cycle for a repeater on a crossbar
@@ -118,7 +118,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
      - The spare cycle is latency margin only; any added stage comes with a
        skid buffer and a deeper bank queue.
      - Placed timing of the crossbar handshake paths, recorded in ``runs/``.
-     - see table note
+     - placed: handshakes +126 and +174 ps (``runs/place_top_2.rst``), every core path +107 ps or more (``runs/place_5.rst``); routed timing open
    * - R10
      - minor
      - The ceiling ``cells`` in the specification is twice each level's
@@ -127,4 +127,4 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        the count by half. The estimates (21,000 and 17,000) are tracked by
        the project's size script, and ``ROB_DEPTH`` is set to come nearest.
      - Size script in CI against the estimates.
-     - see table note
+     - in CI: ``make size`` reports both levels against 21,000 and 17,000

@@ -17,3 +17,4 @@ place,pbf,b730c13,-33,-139,-1,,,114783,,separate repair stage on the saved place
 synth,pbf_slice,36024ba-dirty,-36,,,,,7391,9823,ROB_DEPTH 32; slack by the synthesis estimate; area includes 5618 um2 of SRAM
 place,pbf_slice,36024ba-dirty,-10,-19,-36,,,8019,,ROB_DEPTH 32; die 129.7 x 116.6 um at 54%; grant paths into the response queue and ingress; area includes SRAM
 place,pbf,36024ba-dirty,107,0,-3,,,123970,,reset bypass replaced by an OR; die 545.8 x 298.1 um; every core_clk path +107 or better; area includes slices
+groute,pbf_slice,41fe1c5,,,,0,,8019,,global route M2-M5; 0 overflow; tightest gcell 150% in an SRAM channel
