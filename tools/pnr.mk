@@ -45,7 +45,7 @@ endef
 slice_session = $(call pnr_session,pbf_slice,$(1),$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
 top_session = $(call pnr_session,pbf,$(1),$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF),$(SLICE_LIB_SS),$(SLICE_LIB_FF))
 
-.PHONY: floorplan-slice power-slice pins-slice scan-slice global-slice place-slice abstract-slice picture-slice
+.PHONY: floorplan-slice power-slice pins-slice scan-slice global-slice place-slice route-global-slice abstract-slice picture-slice
 .PHONY: floorplan-top power-top pins-top scan-top place-top picture-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test
 
 # Slice stages
@@ -81,6 +81,12 @@ $(SLICE_BUILD)/4_2_scan.def $(SLICE_BUILD)/4_2_scan.v &: $(SLICE_BUILD)/4_2_scan
 
 $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/4_place.def &: $(SLICE_BUILD)/4_2_scan.odb flow/lib/checks.tcl flow/pbf_slice/place.tcl
 	$(call slice_session,place.tcl)
+
+# Global route of the placed slice, for the floorplan's channels
+route-global-slice: $(SLICE_BUILD)/5_1_grt.odb
+
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_place.odb flow/pbf_slice/global_route.tcl
+	$(call slice_session,global_route.tcl)
 
 # The slice's views: one session a corner, from an SDC without driving cells
 $(SLICE_LEF): $(SLICE_BUILD)/4_place.odb flow/pbf_slice/abstract.tcl
