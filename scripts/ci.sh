@@ -33,6 +33,9 @@ step tech make tech
 # Testbench on the RTL, and mutants
 step function signoff run signoff/pbf.toml -j "$JOBS" --only lock,design,bench,mutants --out build/signoff/ci_function
 
+# The same runs in the four-state simulator, and its refusal of a failing run
+step sim make sim sim-test
+
 # Slice through global placement, with the flow's own stops on unmatched
 # constraints, unconstrained endpoints, illegal macros and open supplies
 step synth-slice make synth-slice
