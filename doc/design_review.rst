@@ -29,7 +29,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
      - ``+test=workload`` (W R W R, four reads then four writes, random mix)
        with its ``accesses_per_cycle`` figure; the bank-pipeline model with
        write-then-read turnarounds.
-     - passes: 8.00 accesses per cycle over all three patterns (sign-off bench run at commit 41fe1c5); the pipeline model finds no error
+     - passes: 8.00 accesses per cycle over all three patterns (sign-off bench run at commit d40b0b4); the pipeline model finds no error
    * - R2
      - serious
      - ``req_ready`` followed only the ROB. Engines 1 and 2 send to bank 5
