@@ -89,6 +89,16 @@ so that the younger write lands last. For example, ``FADD x`` at T followed
 by ``WRITE x`` (8'hFF) cannot issue the write before T+4, because the FADD
 writes x at T+3.
 
+The bank-pipeline model (see the models document) settled the remaining
+rules. Only read-modify-writes enter the lock table, and it compares the whole
+word address (macro and row). Reads use both bypasses and full writes use
+neither. A command that matches both entries takes the one issued one cycle
+earlier, through the forward mux, and an atomic's response is its ALU
+operand after that mux. A command whose issue would fall on a write-back edge
+waits one cycle, so a command waits at most three cycles at the head of the
+bank queue while the response queue has room. ERROR commands use no SRAM
+slot and may issue on a write-back edge.
+
 The dependent-atomic loop (result register, forward mux, 64-bit add or
 compare, result register) closes in one cycle with LVT as the fastest cell.
 The SRAM's 218 ps clock-to-output and the 8:1 macro mux fill the cycle
