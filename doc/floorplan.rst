@@ -65,18 +65,15 @@ rounds the width up to a whole site (0.054 um), with 0.54 um between core
 and die on every side. The width is held at 112 um at least, which leaves the
 ROB column 25 um beside the SRAM block.
 
-=============================== ============= ============= ==============
-Figure                          Plan estimate First          ``ROB_DEPTH``
-                                              synthesis     32
-=============================== ============= ============= ==============
-cell area after scan (um2)      2,900         1,659         2,257
-SRAM area (um2)                 5,618         5,618         5,618
-core (um)                       140 x 115.6   118.85 x      128.63 x
-                                              115.56        115.56
-die (um)                        141 x 116.6   119.93 x      129.71 x
-                                              116.64        116.64
-ROB column width (um)           53            32            42
-=============================== ============= ============= ==============
+=============================== ============= =============== ================
+Figure                          Plan estimate First synthesis ``ROB_DEPTH`` 32
+=============================== ============= =============== ================
+cell area after scan (um2)      2,900         1,659           2,257
+SRAM area (um2)                 5,618         5,618           5,618
+core (um)                       140 x 115.6   118.85 x 115.56 128.63 x 115.56
+die (um)                        141 x 116.6   119.93 x 116.64 129.71 x 116.64
+ROB column width (um)           53            32              42
+=============================== ============= =============== ================
 
 The first synthesis gave about 7,800 cells (``ROB_DEPTH`` 16) where the plan
 expected 21,000, so the slice came out 21 um narrower than planned.
