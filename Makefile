@@ -10,6 +10,9 @@ THREADS ?= 4
 -include tools/synth.mk
 -include tools/eq.mk
 -include tools/pnr.mk
+-include tools/pnr_slice.mk
+-include tools/pnr_top.mk
+-include tools/checks.mk
 -include tools/sim.mk
 -include flow/early.mk
 
