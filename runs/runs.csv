@@ -18,3 +18,5 @@ synth,pbf_slice,36024ba-dirty,-36,,,,,7391,9823,ROB_DEPTH 32; slack by the synth
 place,pbf_slice,36024ba-dirty,-10,-19,-36,,,8019,,ROB_DEPTH 32; die 129.7 x 116.6 um at 54%; grant paths into the response queue and ingress; area includes SRAM
 place,pbf,36024ba-dirty,107,0,-3,,,123970,,reset bypass replaced by an OR; die 545.8 x 298.1 um; every core_clk path +107 or better; area includes slices
 groute,pbf_slice,41fe1c5,,,,0,,8019,,global route M2-M5; 0 overflow; tightest gcell 150% in an SRAM channel
+place,pbf_slice,41fe1c5,,,,,,8019,,make floorplan-figures on the placed DEF; utilization 54.0% of the 128.63 x 115.56 um core (cells and taps and SRAMs)
+place,pbf,41fe1c5,,,,,,,,make floorplan-figures on the placed DEF; all six channels between neighbouring slices 5.40 um with no cell in them; north row R0 and south row R180 in order

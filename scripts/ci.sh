@@ -49,6 +49,13 @@ step views-slice make -f tools/pnr.mk abstract-slice
 step synth-top make synth-top
 step early-top make early-top
 
+# The project's own checks on the RTL and the placed slice, each with its
+# refusal of a faulty input
+step xcheck make xcheck xcheck-test
+step scan-slice make scan-sim-slice scan-sim-test
+step vt-mix make vt-mix vt-mix-test
+step figures-slice make floorplan-figures floorplan-figures-test-slice FIGURES_TOP_DEF=
+
 # Cells and Vt mix of both levels, and the check's own refusal of an SLVT cell
 step size make size size-test
 

@@ -1,0 +1,150 @@
+Project checks
+==============
+
+The sign-off command judges the testbench, timing, power and the layout
+rules. It does not shift the scan chains, start the design from unknown
+values, read the threshold-voltage mix of a placed netlist or measure where
+the slices sit at the top. We hold those rules with four checks of our own.
+Each prints a PASS or FAIL line for every figure it measures and exits
+non-zero on a failure, and also when a file, a tool or a line of its input
+can't be read or a run does not finish. Each has a test target that feeds it
+a faulty input and passes only when the check fails on it for the expected
+reason. Logs and copies go to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Holds
+     - Input
+     - Faulty input of the test target
+   * - ``make scan-sim``
+     - every chain shifts a flush pattern through intact, its length equals
+       the scan flops of its clock, core chain ``s`` runs through slice
+       ``s`` and the ring chain through the slices in ring order
+     - gate netlists written from each level's placed database
+     - ``make scan-sim-test``: the slice netlist with one scan input left
+       open, and with one flop skipped
+   * - ``make xcheck``
+     - no control output unknown at any sampled edge from the first edge of
+       reset on, and every command answered
+     - RTL of the top and of the slice alone
+     - ``make xcheck-test``: the ingress without the reset of its
+       outstanding count
+   * - ``make vt-mix``
+     - no SLVT cell, and at least 30% RVT cells in every netlist
+     - synthesized netlists, placed and final netlists and GDS where they
+       exist
+     - ``make vt-mix-test``: ``tests/cases/size_slvt.v`` and a small GDS
+       with one SLVT cell
+   * - ``make floorplan-figures``
+     - slice utilization within 3 points of 53%, slices in their rows and
+       turns, channels between neighbours at most 10 um wide with no cell
+       in them
+     - placed DEF of each level
+     - ``make floorplan-figures-test``: the slice without its first SRAM,
+       and the top with slice 1 moved 12 um east
+
+CI runs all four and their tests on the RTL and the placed slice, in about
+12 seconds. The top is not placed in CI, so its scan shift and figures run
+only by hand, in about 6 seconds more.
+
+Scan shift
+----------
+
+The netlist of each level is written from its placed database by the router
+(``flow/lib/write_netlist.tcl``) and simulated in four states with the kit's
+cell models, without timing, and the SRAM model of the testbench. At the top
+the slices are eight copies of the slice's gate netlist. Both clocks run at
+10 ns with ``scan_en`` and ``test_mode`` high, and every chain gets a
+pseudo-random pattern of its own for twice the length of the longest chain.
+
+The scan flops have no reset, so they start unknown, and the first cycle at
+which ``scan_out`` turns known gives the chain's length. From then on every
+bit must equal the bit sent that many cycles before. ``SDFHx1`` has only an
+inverted output, so a chain of odd length returns the pattern inverted, and
+the check requires exactly that polarity.
+
+The expected length does not come from the stitching. The check counts the
+scan flops whose clock pin leads back, through buffers and clock gates, to
+``core_clk`` or ``ring_clk``:
+
+===== ====== ================================================ =============
+Level Chain  Expected length                                  Placed design
+===== ====== ================================================ =============
+slice 0      scan flops on ``core_clk``                       4,331
+slice 1      scan flops on ``ring_clk``                       194
+top   0 to 7 slice chain 0                                    4,331
+top   8      the top's scan flops on ``core_clk``             2,560
+top   9      the top's ring flops and 8 times slice chain 1   1,552
+===== ====== ================================================ =============
+
+Chain ``k`` is held unknown for its first 7k cycles. At the top, the cycle
+at which a slice's scan input turns known then tells which chain feeds it.
+Core chain ``s`` must reach slice ``s``, and the ring chain must reach the
+slices in the order 0, 1, 2, 3, 7, 6, 5, 4, one slice chain apart.
+
+The kit's models cover RVT cells only. The check maps every LVT cell onto
+its RVT twin in a copy of the netlist, which keeps the function. The models
+include the ICG, so no model of our own is needed, and the tap cells come
+from the kit's empty models.
+
+Four-state reset
+----------------
+
+The RTL starts with every register unknown. The inputs stay unknown until
+1 ns and then take known values with both resets asserted. The clocks start
+at 2 ns, at their functional periods. ``core_rst_n`` is released at 40 ns and
+``ring_rst_n`` at 43 ns. From the first rising edge of each clock with its
+reset low, the bench samples these outputs at every falling edge:
+
+================= ==================================================
+Level             Outputs that must be known
+================= ==================================================
+top               ``eng<e>_req_ready``, ``eng<e>_rsp_valid``,
+                  ``ring_out_valid``, and ``eng<e>_rsp_status`` while
+                  ``eng<e>_rsp_valid`` is high
+slice             ``eng_req_ready``, ``eng_rsp_valid``,
+                  ``ring_out_valid``, ``src_valid``, ``bank_credit``,
+                  ``bank_rsp_valid``, and the status of a valid engine
+                  or bank response
+================= ==================================================
+
+Outputs that are never checked could still pass on an idle design, so the
+bench sends traffic and fails unless every response arrives. At the top,
+each engine writes a word in the next engine's bank, reads it, adds 5 to
+it, reads it again and sends an opcode that does not exist, which makes 40
+responses. One ring read goes round the ring. The slice alone takes one
+engine write out through its source port and back as a ROB write, and serves
+a write and a read from another engine in its bank. Responses are taken
+three cycles in four, and not at all during reset.
+
+Vt mix
+------
+
+In every netlist read, SLVT cells must be absent and RVT cells must make up
+at least 30% of the standard cells, with taps and fill cells left out and
+the SRAMs not counted. The synthesized netlists of both levels must exist.
+Wherever a placed database exists, its netlist is written and must pass too.
+The slice's netlist after global placement, the final netlists and the GDS
+files are read where they exist, and the check lists the files it read and
+the stages that had not run. In a GDS, read with KLayout, every cell whose
+name ends in ``_SL`` fails.
+
+Floorplan figures
+-----------------
+
+The figures are read from the DEF with the masters' sizes from their LEFs,
+without the router, so they also cross-check the floorplan check of the
+floorplan document. Slice utilization is the area of every placed component
+(cells, taps and SRAMs, without fill cells) over the core, which is the
+bounding box of the rows. At the top, slices 0 to 3 must stand R0 in the
+north row and slices 4 to 7 R180 in the south row, each row in order from
+west to east and the north row above the south row. Between neighbours in a
+row the channel must be wider than zero and at most 10 um, and no cell may
+overlap it.
+
+``make floorplan-figures`` reads ``build/pbf_slice/4_place.def`` and
+``build/pbf/4_place.def``. Set ``FIGURES_SLICE_DEF`` or ``FIGURES_TOP_DEF``
+to another DEF, or to nothing to leave that level out, as CI does for the
+top.
