@@ -1,0 +1,186 @@
+# The project's own checks beside the sign-off, with Poppy and laypnr
+
+CHECKS_DIR := build/checks
+CHECK_SIM ?= poppy
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 600
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_PNR ?= laypnr
+FLOW_HOME ?= /opt/orfs/flow
+
+SLICE_BUILD ?= build/pbf_slice
+TOP_BUILD ?= build/pbf
+TECH_DIR ?= build/tech
+
+.PHONY: check-netlists check-netlist-slice check-netlist-top scan-sim scan-sim-slice scan-sim-top scan-sim-test
+.PHONY: xcheck xcheck-test vt-mix vt-mix-test
+.PHONY: floorplan-figures floorplan-figures-test floorplan-figures-test-slice floorplan-figures-test-top
+
+# Netlists of the placed databases, written afresh on every call. The
+# databases are no prerequisites, so that a check never starts the layout.
+define write_netlist
+	@test -f $(1) || { echo "FAIL no layout database $(1)"; exit 1; }
+	@mkdir -p $(dir $(2))
+	NETLIST_DB=$(1) NETLIST_OUT=$(2) $(CHECK_PNR) -threads 1 -no_splash -exit \
+	  -log $(basename $(2)).log flow/lib/write_netlist.tcl > /dev/null
+endef
+
+SLICE_PLACED_NETLIST = $(CHECKS_DIR)/pbf_slice/4_place.v
+TOP_PLACED_NETLIST = $(CHECKS_DIR)/pbf/4_place.v
+
+check-netlists: check-netlist-slice check-netlist-top
+
+check-netlist-slice:
+	$(call write_netlist,$(SLICE_BUILD)/4_place.odb,$(SLICE_PLACED_NETLIST))
+
+check-netlist-top:
+	$(call write_netlist,$(TOP_BUILD)/4_place.odb,$(TOP_PLACED_NETLIST))
+
+# Scan shift in Poppy with the kit's cell models
+# The models are RVT only, so the set-up maps LVT cells onto them. The kit's
+# own ICG model is used, and the taps come from its empty models.
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+SCAN_SLICE_NETLIST ?= $(SLICE_PLACED_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_PLACED_NETLIST)
+SCAN_SLICE_DIR ?= $(CHECKS_DIR)/scan_slice
+SCAN_TOP_DIR ?= $(CHECKS_DIR)/scan_top
+
+# $(1) level, $(2) netlist options, $(3) folder
+define scan_sim
+	@mkdir -p $(3)
+	$(CHECK_PYTHON) scripts/scan_sim.py prepare --level $(1) $(2) --out $(3)
+	@timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim --top scan_tb --timescale 1ns/1ps -nospecify --threads $(CHECK_THREADS) \
+	  $(CELL_MODELS) tb/models/fakeram_256x64.sv -f $(3)/netlist.f tb/scan_tb.sv > $(3)/sim.log 2>&1 \
+	  || { tail -5 $(3)/sim.log; echo "FAIL $(1) scan simulation did not complete (see $(3)/sim.log)"; exit 1; }
+	$(CHECK_PYTHON) scripts/scan_sim.py judge --expected $(3)/expected.json --log $(3)/sim.log
+endef
+
+# The placed netlists are written first where the check reads them
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice: $(if $(filter $(SLICE_PLACED_NETLIST),$(SCAN_SLICE_NETLIST)),check-netlist-slice)
+	$(call scan_sim,pbf_slice,--netlist $(SCAN_SLICE_NETLIST),$(SCAN_SLICE_DIR))
+
+# The slices run as eight copies of the slice's gate netlist
+scan-sim-top: $(if $(filter $(SLICE_PLACED_NETLIST),$(SCAN_SLICE_NETLIST)),check-netlist-slice) \
+  $(if $(filter $(TOP_PLACED_NETLIST),$(SCAN_TOP_NETLIST)),check-netlist-top)
+	$(call scan_sim,pbf,--netlist $(SCAN_TOP_NETLIST) --slice-netlist $(SCAN_SLICE_NETLIST),$(SCAN_TOP_DIR))
+
+# The check must fail on a slice netlist with one scan input left open, and on
+# one whose chain skips a flop
+scan-sim-test: $(if $(filter $(SLICE_PLACED_NETLIST),$(SCAN_SLICE_NETLIST)),check-netlist-slice)
+	@mkdir -p $(CHECKS_DIR)/scan_cut $(CHECKS_DIR)/scan_bypass
+	$(CHECK_PYTHON) scripts/scan_sim.py cut --netlist $(SCAN_SLICE_NETLIST) --out $(CHECKS_DIR)/scan_cut/pbf_slice.v
+	$(CHECK_PYTHON) scripts/scan_sim.py cut --bypass --netlist $(SCAN_SLICE_NETLIST) --out $(CHECKS_DIR)/scan_bypass/pbf_slice.v
+	@for fault in cut bypass; do \
+	  folder=$(CHECKS_DIR)/scan_$$fault; \
+	  if $(MAKE) --no-print-directory scan-sim-slice SCAN_SLICE_NETLIST=$$folder/pbf_slice.v \
+	      SCAN_SLICE_DIR=$$folder > $$folder/check.log 2>&1; then \
+	    echo "scan-sim passed the $$fault chain"; exit 1; \
+	  elif grep "^FAIL pbf_slice chain" $$folder/check.log; then :; \
+	  else tail -5 $$folder/check.log; echo "scan-sim failed the $$fault netlist for another reason"; exit 1; fi; \
+	done; \
+	echo "scan-sim failed the cut and the bypassed chain, as it must"
+
+# Four-state reset check of the RTL, the top and the slice alone
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_TEST_DIR := $(CHECKS_DIR)/xcheck_test
+
+$(XCHECK_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(d["files"] + ["tb/models/fakeram_256x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/xcheck_tb.sv"]))' > $@
+
+# $(1) file list, $(2) folder; each bench prints its own PASS or FAIL line
+define xcheck_run
+	@status=0; \
+	for bench in xcheck_tb xcheck_slice_tb; do \
+	  log=$(2)/$$bench.log; \
+	  timeout $(CHECK_TIMEOUT) $(CHECK_SIM) sim -f $(1) --top $$bench --timescale 1ns/1ps --threads $(CHECK_THREADS) > $$log 2>&1; \
+	  code=$$?; \
+	  grep "^XCHECK unknown" $$log | head -3; \
+	  if [ $$code -eq 0 ] && grep -q "^PASS xcheck" $$log; then grep "^PASS xcheck" $$log; \
+	  else grep "^FAIL xcheck" $$log || echo "FAIL xcheck $$bench: no verdict, exit $$code (see $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+xcheck: $(XCHECK_DIR)/files.f
+	$(call xcheck_run,$(XCHECK_DIR)/files.f,$(XCHECK_DIR))
+
+# The check must fail on the ingress with the reset of its outstanding count removed
+xcheck-test: $(XCHECK_DIR)/files.f
+	@mkdir -p $(XCHECK_TEST_DIR)
+	@sed "s/^      outstanding <= '0;/      outstanding <= outstanding;/" rtl/pbf_ingress.sv > $(XCHECK_TEST_DIR)/pbf_ingress.sv
+	@test "$$(diff rtl/pbf_ingress.sv $(XCHECK_TEST_DIR)/pbf_ingress.sv | grep -c '^>')" -eq 1 \
+	  || { echo "xcheck-test: the reset line of the outstanding count was not found"; exit 1; }
+	@sed 's|^rtl/pbf_ingress.sv$$|$(XCHECK_TEST_DIR)/pbf_ingress.sv|' $(XCHECK_DIR)/files.f > $(XCHECK_TEST_DIR)/files.f
+	@if $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_TEST_DIR) > $(XCHECK_TEST_DIR)/check.log 2>&1; then \
+	  echo "xcheck passed an ingress without its reset"; exit 1; \
+	elif [ "$$(grep -c '^FAIL xcheck' $(XCHECK_TEST_DIR)/check.log)" -eq 2 ]; then \
+	  grep -m1 "^XCHECK unknown" $(XCHECK_TEST_DIR)/check.log; grep "^FAIL" $(XCHECK_TEST_DIR)/check.log; \
+	  echo "xcheck failed the ingress without its reset at both levels, as it must"; \
+	else tail -5 $(XCHECK_TEST_DIR)/check.log; echo "xcheck did not fail both benches"; exit 1; fi
+
+# Vt mix: the synthesized netlists must exist, a placed one wherever its
+# database does, and the final netlists and GDS are read where they exist
+VT_MIX_NETLISTS ?= $(SLICE_BUILD)/synth/pbf_slice.v $(TOP_BUILD)/synth/pbf.v
+VT_MIX_LAYOUT ?= yes
+VT_MIX_PLACED = $(if $(filter yes,$(VT_MIX_LAYOUT)),$(if $(wildcard $(SLICE_BUILD)/4_place.odb),$(SLICE_PLACED_NETLIST)) \
+  $(if $(wildcard $(TOP_BUILD)/4_place.odb),$(TOP_PLACED_NETLIST)))
+VT_MIX_FINAL = $(SLICE_BUILD)/4_2_scan.v $(SLICE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v \
+  $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+
+vt-mix: $(if $(filter $(SLICE_PLACED_NETLIST),$(VT_MIX_PLACED)),check-netlist-slice) \
+  $(if $(filter $(TOP_PLACED_NETLIST),$(VT_MIX_PLACED)),check-netlist-top)
+	$(CHECK_PYTHON) scripts/vt_mix.py $(addprefix --netlist ,$(VT_MIX_NETLISTS) $(VT_MIX_PLACED)) \
+	  $(addprefix --if-present ,$(VT_MIX_FINAL))
+
+# The check must fail on a netlist and on a GDS that hold an SLVT cell
+vt-mix-test:
+	@mkdir -p $(CHECKS_DIR)/vt_test
+	@$(CHECK_PYTHON) scripts/vt_mix.py --write-sample-gds $(CHECKS_DIR)/vt_test/slvt.gds
+	@for input in "--netlist tests/cases/size_slvt.v" "--gds $(CHECKS_DIR)/vt_test/slvt.gds"; do \
+	  if $(CHECK_PYTHON) scripts/vt_mix.py $$input > $(CHECKS_DIR)/vt_test/check.log 2>&1; then \
+	    echo "vt-mix passed $$input"; exit 1; \
+	  elif grep -q "^FAIL .*SLVT 1 (NAND2xp5_ASAP7_75t_SL)" $(CHECKS_DIR)/vt_test/check.log; then \
+	    grep "^FAIL" $(CHECKS_DIR)/vt_test/check.log; \
+	  else cat $(CHECKS_DIR)/vt_test/check.log; echo "vt-mix failed $$input for another reason"; exit 1; fi; \
+	done; \
+	echo "vt-mix failed both SLVT inputs, as it must"
+
+# Floorplan figures from the placed DEFs; leave a DEF empty to skip its level
+FIGURES_SLICE_DEF ?= $(SLICE_BUILD)/4_place.def
+FIGURES_TOP_DEF ?= $(TOP_BUILD)/4_place.def
+FIGURES_LEFS = $(TECH_DIR)/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TECH_DIR)/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TECH_DIR)/asap7/lef/fakeram_256x64.lef $(if $(FIGURES_TOP_DEF),$(SLICE_BUILD)/pbf_slice.lef)
+
+floorplan_figures = $(CHECK_PYTHON) scripts/floorplan_figures.py $(addprefix --lef ,$(FIGURES_LEFS))
+
+floorplan-figures:
+	$(floorplan_figures) $(if $(FIGURES_SLICE_DEF),--slice-def $(FIGURES_SLICE_DEF)) $(if $(FIGURES_TOP_DEF),--top-def $(FIGURES_TOP_DEF))
+
+floorplan-figures-test: floorplan-figures-test-slice floorplan-figures-test-top
+
+# A slice with its first SRAM taken out, and a top with slice 1 moved 12 um east
+floorplan-figures-test-slice:
+	@mkdir -p $(CHECKS_DIR)/figures_test
+	@sed '0,/fakeram_256x64 + FIXED/{/fakeram_256x64 + FIXED/d}' $(FIGURES_SLICE_DEF) > $(CHECKS_DIR)/figures_test/no_sram.def
+	@if $(floorplan_figures) --slice-def $(CHECKS_DIR)/figures_test/no_sram.def > $(CHECKS_DIR)/figures_test/slice.log 2>&1; then \
+	  echo "floorplan-figures passed a slice without an SRAM"; exit 1; \
+	elif grep "^FAIL slice utilization" $(CHECKS_DIR)/figures_test/slice.log; then \
+	  echo "floorplan-figures failed the slice without an SRAM, as it must"; \
+	else cat $(CHECKS_DIR)/figures_test/slice.log; exit 1; fi
+
+floorplan-figures-test-top:
+	@mkdir -p $(CHECKS_DIR)/figures_test
+	@awk '$$1 == "-" && $$2 == "g_slice\\[1\\].u_slice" && $$6 == "(" { $$7 += 12000 } { print }' $(FIGURES_TOP_DEF) \
+	  > $(CHECKS_DIR)/figures_test/moved.def
+	@if $(floorplan_figures) --top-def $(CHECKS_DIR)/figures_test/moved.def > $(CHECKS_DIR)/figures_test/top.log 2>&1; then \
+	  echo "floorplan-figures passed a slice moved 12 um"; exit 1; \
+	elif grep "^FAIL channel" $(CHECKS_DIR)/figures_test/top.log; then \
+	  echo "floorplan-figures failed the moved slice, as it must"; \
+	else cat $(CHECKS_DIR)/figures_test/top.log; exit 1; fi
