@@ -30,8 +30,8 @@ mkdir -p build/ci
 # Libraries without SLVT
 step tech make tech
 
-# Testbench on the RTL, and mutants
-step function signoff run signoff/pbf.toml -j "$JOBS" --only lock,design,bench,mutants --out build/signoff/ci_function
+# Testbench on the RTL, coverage and mutants
+step function signoff run signoff/pbf.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # The same runs in the four-state simulator, and its refusal of a failing run
 step sim make sim sim-test
