@@ -46,28 +46,84 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
   -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Slices: 0 to 3 north at R0, 4 to 7 south at R180, both west to east
+# Slices: 0 to 3 north at R0, 4 to 7 south at R180, both west to east.
+# place_macro moves each slice by up to half a track so that its pins lie on
+# the top's M4 and M5 tracks. At the exact places the router found no way
+# into 2,518 slice pins.
 set spine_y0 [expr {$edge_margin_y + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine_height}]
 dict for {engine inst} $slices {
   set column [expr {$engine % 4}]
   set x [expr {$edge_margin_x + $column * ($slice_width + $slice_gap)}]
   if {$engine < 4} {
-    place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $edge_margin_y] -orientation R180 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $edge_margin_y] -orientation R180
   }
   $inst setPlacementStatus FIRM
 }
 
-# No cells between or around the slices: rows stay in the spine only
+# No cells between or around the slices: cells stand in the spine only.
+# Rows are kept in the west and east margins and blocked there, because the
+# placement checker fails on a die whose rows leave out whole levels.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $slice_gap -halo_width_y $edge_margin_y
+  -halo_width_x [expr {$edge_margin_x / 2}] -halo_width_y $edge_margin_y
 foreach column {1 2 3} {
   set x0 [expr {$edge_margin_x + $column * ($slice_width + $slice_gap) - $slice_gap}]
   set x1 [expr {$x0 + $slice_gap}]
   create_blockage -region [list $x0 0 $x1 $spine_y0]
   create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
+}
+set tap_width [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
+foreach side {west east} {
+  set x0 $die_width
+  set x1 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    if {($y >= $spine_y0 && $y < $spine_y1) || ($side eq "west") != ($middle < $die_width / 2)} {
+      continue
+    }
+    set x0 [expr {min($x0, double([$box xMin]) / $dbu + $tap_width)}]
+    set x1 [expr {max($x1, double([$box xMax]) / $dbu - $tap_width)}]
+  }
+  create_blockage -region [list $x0 0 $x1 $spine_y0]
+  create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
+}
+
+# Port rows along the north and south edges, over each slice, clear of it by
+# two rows and of the die edge by one, so that no rail leaves the die. The
+# engine ports' buffers and hold cells stand there. Without them these cells
+# went to the spine, 117 um from their ports and pins.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set top_row [expr {round($die_height * $dbu) / $row_height}]
+set rows [expr {round($edge_margin_y * $dbu) / $row_height - $port_row_clearance}]
+dict for {engine inst} $slices {
+  set box [$inst getBBox]
+  set x0 [expr {([$box xMin] + $site_width - 1) / $site_width * $site_width}]
+  set sites [expr {([$box xMax] - $x0) / $site_width}]
+  set taps [expr {int(ceil($sites * $site_width / ($tap_distance * $dbu)))}]
+  set port_rows {}
+  for {set index 1} {$index < $rows} {incr index} {
+    lappend port_rows [expr {$engine < 4 ? $top_row - 1 - $index : $index}]
+  }
+  foreach index $port_rows {
+    set y [expr {$index * $row_height}]
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block PORT_ROW_${engine}_$index $site $x0 $y $orient HORIZONTAL $sites $site_width
+    for {set tap 0} {$tap <= $taps} {incr tap} {
+      set x [expr {$x0 + ($sites * $tap / $taps) * $site_width}]
+      set x [expr {min($x, $x0 + $sites * $site_width - [$tap_master getWidth])}]
+      set cell [odb::dbInst_create $block $tap_master PORT_TAP_${engine}_${index}_$tap]
+      $cell setOrient $orient
+      $cell setLocation $x $y
+      $cell setPlacementStatus LOCKED
+    }
+  }
 }
 
 # Regions at the spine

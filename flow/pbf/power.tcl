@@ -23,6 +23,39 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+
+# Port rows: a thin M8 pair along each edge, which the M9 straps reach
+set block [ord::get_db_block]
+set die_height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+set port_strap_pitch [expr {$die_height - 2 * $port_strap_offset - 2 * $port_strap_width - $port_strap_spacing}]
+add_pdn_stripe -grid core -layer M8 -width $port_strap_width -spacing $port_strap_spacing \
+  -pitch $port_strap_pitch -offset $port_strap_offset -number_of_straps 2
+
+# Spine: M8 pairs halfway between those of the mesh. The spine's cells draw
+# their current through thin M5 straps, and with the mesh alone the crossbar
+# at its centre read 2.5% of drop.
+set dbu [$block getDbUnitsPerMicron]
+set spine_y0 0.0
+set spine_y1 $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_cell} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set spine_y1 [expr {min($spine_y1, double([$box yMin]) / $dbu)}]
+    } else {
+      set spine_y0 [expr {max($spine_y0, double([$box yMax]) / $dbu)}]
+    }
+  }
+}
+set pair_height [expr {2 * $mesh_width + $mesh_spacing}]
+set spine_offset [expr {$mesh_pitch / 4 + $mesh_pitch / 2}]
+while {$spine_offset - $mesh_width / 2 < $spine_y0} {
+  set spine_offset [expr {$spine_offset + $mesh_pitch}]
+}
+set spine_pairs [expr {int(floor(($spine_y1 - $spine_offset + $mesh_width / 2 - $pair_height) / $mesh_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $spine_offset -number_of_straps $spine_pairs
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078

@@ -19,10 +19,17 @@ set pass_stage_fractions {0.333 0.667}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# Port rows along the north and south edges
+set port_row_clearance 2
+set port_buffer BUFx4_ASAP7_75t_R
+set port_strap_width 0.4
+set port_strap_spacing 0.4
+set port_strap_offset 0.4
+
 # Power
 set rail_strap_width 0.12
 set rail_strap_spacing 0.072
-set rail_strap_pitch 4.32
+set rail_strap_pitch 2.16
 set mesh_width 1.6
 set mesh_spacing 2.0
 set mesh_pitch 21.6
@@ -47,3 +54,28 @@ set scan_column 20.0
 set place_density 0.5
 set routing_layers M2-M7
 set setup_margin 20
+
+# Clock tree and repairs after it
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_rc_layer M5
+set clock_max_skew 15
+set clock_buffer_distance 60
+set slew_margin 15
+set hold_margin 12
+set reset_delay_cell HB4xp67_ASAP7_75t_R
+
+# Routing
+set clock_route_layers M4-M7
+set signal_rc_layer_routed M5
+set route_adjustment 0.25
+set route_time_limit 3600
+set eco_rounds 3
+
+# Fill of each threshold voltage, since a row's implant follows its cells
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

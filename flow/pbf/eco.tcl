@@ -1,0 +1,56 @@
+# Top ECO on the routed layout: repair against extracted wires, then an
+# incremental route of what changed
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/pbf/settings.tcl
+source $::env(FLOW_DIR)/pbf/clocked.tcl
+
+open_clocked_stage 6_2_route extracted
+set_routing_layers -signal $routing_layers -clock $clock_route_layers
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Rounds of repair and incremental route until the extracted layout meets.
+# A database written after extraction loses the router's patches, so each
+# round saves its route before extracting it.
+set round 0
+while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < $eco_rounds} {
+  incr round
+  puts "ECO round $round: setup [worst_slack -max], hold [worst_slack -min]"
+
+  # Unchanged cells stay where they are
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Hold cells on the long pass-through wires break the slew limit, so the
+  # slews are mended once more behind them.
+  repair_limits
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt \
+    -droute_time_limit $route_time_limit -verbose 1
+
+  check_placement -verbose
+  global_connect
+  save_stage 6_3_eco
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+}
+if {$round == 0} {
+  file copy -force $::env(BUILD_DIR)/6_2_route.odb $::env(BUILD_DIR)/6_3_eco.odb
+}
+report_stage
