@@ -147,8 +147,19 @@ Placement guidance
 The crossbar registers (``u_request_xbar``, ``u_response_xbar``) are held in
 a region at the spine centre, sized for 45% density. The first and second
 pass-through stages are found from the ``pt_in`` and ``pt_out`` ports, and
-held in regions centred at one third and two thirds of the width. Rows exist
-only in the spine, and placement blockages cover the gaps between slices.
+held in regions centred at one third and two thirds of the width. The
+crossbar region also holds the arbiter and multiplexer gates in front of
+those registers, traced from them and from the grant pins.
+
+Rows fill the spine, and five rows in the north and south margins over each
+slice take the engine ports' buffers and their hold cells, fed by a thin M8
+pair along each edge. Without them the port buffers sat in the spine, about
+117 um from their pins. Rows also stand in the west and east margins under
+placement blockages, because the placement check fails on a die whose row
+levels are missing in places, and blockages cover the gaps between slices.
+The slices are placed on the routing tracks rather than at exact
+coordinates, which moves each by at most 24 nm, because 2,518 slice pins at
+the exact places lay off the tracks and detailed routing stopped on them.
 
 Pins
 ~~~~
@@ -169,7 +180,14 @@ scan ports                        west, east  spine, on the side nearer the
 Power
 ~~~~~
 
-An M8 and M9 mesh (1.6 um straps, a pair every 21.6 um) covers the die.
+An M8 and M9 mesh (1.6 um straps, a pair every 21.6 um) covers the die,
+with three more M8 pairs over the spine, where the M5 straps also stand at
+half the slices' pitch (2.16 um). The crossbar at the spine centre draws the
+most current of the top, and the first routed run read 2.55% of drop there
+before these were added (0.91% after, ``runs/route_top_2.rst``). The
+analysis feeds each rail at a bump every 43.2 um, each as three points on
+its M9 strap; the bump pitch is our assumption, since the package is not
+given.
 Via stacks join it to the slices' M5 straps wherever an M8 strap crosses
 one, and to M5 straps over the spine, which feed the spine's M1 and M2
 rails. Cuts between M5 and M8 take a 0.078 um pitch and those between M8
