@@ -20,3 +20,19 @@ place,pbf,36024ba-dirty,107,0,-3,,,123970,,reset bypass replaced by an OR; die 5
 groute,pbf_slice,41fe1c5,,,,0,,8019,,global route M2-M5; 0 overflow; tightest gcell 150% in an SRAM channel
 place,pbf_slice,41fe1c5,,,,,,8019,,make floorplan-figures on the placed DEF; utilization 54.0% of the 128.63 x 115.56 um core (cells and taps and SRAMs)
 place,pbf,41fe1c5,,,,,,,,make floorplan-figures on the placed DEF; all six channels between neighbouring slices 5.40 um with no cell in them; north row R0 and south row R180 in order
+route,pbf,8172ff5-dirty,-13,,-88,0,0,,,placed slice views (ideal clock inside the slice); first pass through the new stages; floorplan moved the slices onto the M4 and M5 tracks; see runs/route_top_1.rst
+cts,pbf_slice,8172ff5-dirty,-74,-2483,4,,,8127,12422,tree skew bounded at 30 ps; SRAM clock 41 ps ahead of its launching registers at ss; placement estimates; misses only on the crossbar handshake loop; area includes SRAM
+groute,pbf_slice,8172ff5-dirty,-78,-2407,6,0,,8161,12996,M2-M5 after the tree; tightest gcell 151% at the east SRAM channel; global-route estimates
+route,pbf_slice,8172ff5-dirty,,,,0,0,8161,12996,detailed route in 2.5 min; no antenna violation
+eco,pbf_slice,8172ff5-dirty,-71,-2387,10,0,0,8188,13471,repair on extracted wires; 940 nets routed again; SRAM clock 49 ps ahead at ss; no hold cell on an SRAM input
+signoff,pbf_slice,8172ff5-dirty,-72,-2005,11,,0,8113,13463,first whole sign-off; fails slack (handshake loop); port buffers; ring chain ending on a synchronizer; record; IR 0.22%; area is cells and SRAM
+cts,pbf,8172ff5-dirty,3,0,13,,,124125,24620,routed slice views; port rows and a buffer at every port; core_clk 414 to 466 ps at the slice pins at SS; area includes slices
+groute,pbf,8172ff5-dirty,-52,-471,13,0,,124354,27524,after repair on the global routes; 4029 gcell edges over the adjusted capacity with free tracks; tightest gcell 112%; area includes slices
+route,pbf,8172ff5-dirty,-28,,2,,0,,,detailed route in 67 s on 6 threads; 931747 um of wire; router's own extraction
+eco,pbf,8172ff5-dirty,1,0,13,,0,124406,28340,one round of repair on extracted wires with a 12 ps hold margin; 3532 hold cells; handshakes +41 (request) and +73 (response); see runs/route_top_2.rst
+signoff,pbf,8172ff5-dirty,1,0,12,,0,3185,28340,timing and layout groups pass (setup +1.4 ps at eng6_rsp_ready; drop 0.91%); function, logic, project and decks not run; area is the top's own cells
+signoff,pbf_slice,8172ff5-dirty,-91,-3126,11,,0,8127,13621,second whole run; ring chain ends on held[11]; bare inputs buffered in the ECO; route re-run closes one short; fails slack and ring_out_valid without a buffer
+signoff,pbf_slice,8172ff5-dirty,-91,-3126,11,,0,8127,13622,third whole run; every port buffered; fails only slack on the handshake loop and record
+signoff,pbf_slice,8172ff5-dirty,-69,-1407,-1,,0,8125,13603,fourth whole run; delay cells taken off the failing grant paths; hold missed by 1.2 ps at ff
+eco,pbf_slice,8172ff5-dirty,-82,-2966,6,0,0,8177,13206,delay cells off the failing paths; hold margin 3 ps on extracted wires; 365 nets routed again
+signoff,pbf_slice,8172ff5-dirty,-78,-2544,4,,0,8101,13198,fifth whole run; 26 checks pass; slack open on the handshake loop (ss; tt; select outputs) and record open; IR 0.26%; SRAM clock 48 ps ahead

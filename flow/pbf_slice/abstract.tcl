@@ -10,7 +10,7 @@ set libraries [dict get [dict create ss $::env(SLOW_LIB_FILES) tt $::env(TYPICAL
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(BUILD_DIR)/4_place.odb
+read_db $::env(BUILD_DIR)/6_final.odb
 
 set source [open $::env(SDC_FILE)]
 set view_sdc $::env(BUILD_DIR)/view.sdc
@@ -22,10 +22,14 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
 set_wire_estimates $signal_rc_layer
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/pbf_slice_$corner.spef
+read_spef $::env(BUILD_DIR)/pbf_slice_$corner.spef
 write_timing_model -library_name pbf_slice_$corner -cell_name pbf_slice \
   $::env(BUILD_DIR)/pbf_slice_$corner.lib
 

@@ -45,3 +45,36 @@ set scan_column 10.0
 set place_density 0.62
 set routing_layers M2-M5
 set setup_margin 20
+
+# Clock tree
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_setup_margin 20
+set hold_margin 10
+
+# SRAM clock branch, from the root of the tree. RVT buffers put the SRAMs
+# about 50 ps (ss) ahead of their launching registers; LVT ones made it 90.
+set sram_clock_trunk_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
+
+# The DC clock gates need about 30 ps more enable setup than the plain ones
+set dont_use_cells {ICGx*DC_*}
+
+# Route and ECO
+# The ECO times extracted wires, which sign-off's extraction matches within
+# about 2 ps, so its hold margin is smaller than that of the stages before.
+set route_setup_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# Port buffers, but for the clocks, which get their trees
+set port_buffer BUFx4f_ASAP7_75t_L
+set unbuffered_ports {core_clk ring_clk}
+
+# Fill, in both flavours, since a gap beside an LVT cell takes an LVT filler
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
