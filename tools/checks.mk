@@ -184,3 +184,28 @@ floorplan-figures-test-top:
 	elif grep "^FAIL channel" $(CHECKS_DIR)/figures_test/top.log; then \
 	  echo "floorplan-figures failed the moved slice, as it must"; \
 	else cat $(CHECKS_DIR)/figures_test/top.log; exit 1; fi
+
+# Flat timing of the hierarchy with laypnr: each level's netlist and
+# parasitics from its own sign-off run, at SS and at FF, one corner a session
+FLAT_SLICE_RUN ?= build/signoff/slice_full
+FLAT_TOP_RUN ?= build/signoff/top_full
+FLAT_DIR := build/checks/flat
+
+.PHONY: flat-timing
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in SS FF; do \
+	  for file in $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
+	              $(FLAT_SLICE_RUN)/parasitics/$$corner.spef $(FLAT_TOP_RUN)/parasitics/$$corner.spef; do \
+	    test -f $$file || { echo "FAIL flat timing: $$file is missing"; exit 1; }; \
+	  done; \
+	  CORNER=$$corner LIB_FILES="$$(cat build/tech/liberty_$$corner.txt)" \
+	  SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
+	  SDC_FILE=constraints/pbf_func.sdc \
+	  laypnr -threads 4 -no_splash -exit -log $(FLAT_DIR)/$$corner.log flow/lib/flat_timing.tcl > /dev/null \
+	    || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
+	  grep "^flat $$corner" $(FLAT_DIR)/$$corner.log; \
+	  test $$(grep -c "^flat $$corner" $(FLAT_DIR)/$$corner.log) -eq 3 || { echo "FAIL flat timing: no figures at $$corner"; exit 1; }; \
+	done

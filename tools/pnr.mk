@@ -88,8 +88,9 @@ route-global-slice: $(SLICE_BUILD)/5_1_grt.odb
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_place.odb flow/pbf_slice/global_route.tcl
 	$(call slice_session,global_route.tcl)
 
-# The slice's views: one session a corner, from an SDC without driving cells
-$(SLICE_LEF): $(SLICE_BUILD)/4_place.odb flow/pbf_slice/abstract.tcl
+# The slice's views: one session a corner, from an SDC without driving cells,
+# on the final database
+$(SLICE_LEF): $(SLICE_BUILD)/6_final.odb flow/pbf_slice/abstract.tcl
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ss
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=tt
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ff
