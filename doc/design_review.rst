@@ -65,7 +65,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        cells for what remains.
      - Slice hold at FF after the clock tree, with the count of hold
        buffers on SRAM inputs, recorded in ``runs/``.
-     - open: the clock tree is built in the first full pass
+     - passes: SRAM clock pins on their own branch lead the launching registers by 48 ps at SS and 31 ps at FF; 0 hold cells on the 643 cells into SRAM inputs, worst SRAM hold +62 ps (``runs/route_slice_1.rst``)
    * - R5
      - serious
      - One band of eight 16.72 um macros takes 134 um of a 140 um slice,
@@ -76,7 +76,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        spine.
      - Slice floorplan and placement with its layout picture; global route
        at 53% with no overflow.
-     - passes: slice placed at 54% with its picture (``runs/place_5.rst``) and globally routed with no overflow (``runs/grt_slice_1.rst``); detailed route open
+     - passes: slice placed at 54% with its picture (``runs/place_5.rst``), globally routed with no overflow (``runs/grt_slice_1.rst``) and detail-routed with no violation (``runs/route_slice_1.rst``)
    * - R6
      - serious
      - The kit's model of ``fakeram_256x64`` ORs each write into the old
@@ -86,7 +86,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        simulation; the read register loads only after a read.
      - ``+test=overwrite`` (ones, then zeros, by full and partial writes);
        the same runs at gate level.
-     - partly: ``+test=overwrite`` passes on the RTL; gate-level runs not done yet
+     - partly: ``+test=overwrite`` passes on the RTL and, with every other run, on both synthesized netlists from three random starts and all ones; runs on the final netlists not done yet
    * - R7
      - serious
      - The control limit had copies in both reset domains moved only by a
@@ -118,7 +118,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
      - The spare cycle is latency margin only; any added stage comes with a
        skid buffer and a deeper bank queue.
      - Placed timing of the crossbar handshake paths, recorded in ``runs/``.
-     - placed: handshakes +126 and +174 ps (``runs/place_top_2.rst``), every core path +107 ps or more (``runs/place_5.rst``); routed timing open
+     - partly: routed top +41 ps (request) and +73 ps (response) after the tree (``runs/route_top_2.rst``), flat +17.6 ps at SS (``runs/flat_timing_1.rst``); the slice's own run misses its grant budget by 78 ps (``signoff/pending``)
    * - R10
      - minor
      - The ceiling ``cells`` in the specification is twice each level's
