@@ -45,7 +45,7 @@ step floorplan-slice make -f tools/pnr.mk check-floorplan-slice check-floorplan-
 step early-slice make early-slice EARLY_SLICE=build/pbf_slice/4_2_scan.def
 
 # Slice views, so that the top's early run judges paths into the slices
-step views-slice make -f tools/pnr.mk abstract-slice
+step views-slice make views-slice
 step synth-top make synth-top
 step early-top make early-top
 
