@@ -68,29 +68,47 @@ dict for {engine inst} $slices {
 # placement checker fails on a die whose rows leave out whole levels.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x [expr {$edge_margin_x / 2}] -halo_width_y $edge_margin_y
-foreach column {1 2 3} {
-  set x0 [expr {$edge_margin_x + $column * ($slice_width + $slice_gap) - $slice_gap}]
-  set x1 [expr {$x0 + $slice_gap}]
-  create_blockage -region [list $x0 0 $x1 $spine_y0]
-  create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
-}
-set tap_width [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
-foreach side {west east} {
-  set x0 $die_width
-  set x1 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [expr {double([$box yMin]) / $dbu}]
-    set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    if {($y >= $spine_y0 && $y < $spine_y1) || ($side eq "west") != ($middle < $die_width / 2)} {
+
+# Each blockage lies between the end caps of the rows whose middle is
+# between two x limits, outside the spine. The caps follow the slices' halo,
+# not the row ends, so the blockage is read from them. A channel that the
+# halos close has no rows and needs none.
+proc block_rows {block x_low x_high} {
+  global spine_y0 spine_y1 die_height
+  set dbu [$block getDbUnitsPerMicron]
+  set x0 $x_low
+  set x1 $x_high
+  set caps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match PHY_EDGE_ROW_* $name]} {
       continue
     }
-    set x0 [expr {min($x0, double([$box xMin]) / $dbu + $tap_width)}]
-    set x1 [expr {max($x1, double([$box xMax]) / $dbu - $tap_width)}]
+    set box [$inst getBBox]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set middle [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    if {($y >= $spine_y0 && $y < $spine_y1) || $middle < $x_low || $middle > $x_high} {
+      continue
+    }
+    incr caps
+    if {[string match *_Left_* $name]} {
+      set x0 [expr {max($x0, double([$box xMax]) / $dbu)}]
+    } else {
+      set x1 [expr {min($x1, double([$box xMin]) / $dbu)}]
+    }
   }
-  create_blockage -region [list $x0 0 $x1 $spine_y0]
-  create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
+  if {$caps > 0 && $x1 > $x0} {
+    create_blockage -region [list $x0 0 $x1 $spine_y0]
+    create_blockage -region [list $x0 $spine_y1 $x1 $die_height]
+  }
 }
+
+foreach column {1 2 3} {
+  set x0 [expr {$edge_margin_x + $column * ($slice_width + $slice_gap) - $slice_gap}]
+  block_rows $block [expr {$x0 - 1.0}] [expr {$x0 + $slice_gap + 1.0}]
+}
+block_rows $block 0 [expr {$edge_margin_x + 1.0}]
+block_rows $block [expr {$die_width - $edge_margin_x - 1.0}] $die_width
 
 # Port rows along the north and south edges, over each slice, clear of it by
 # two rows and of the die edge by one, so that no rail leaves the die. The
