@@ -15,11 +15,13 @@ THREADS ?= 4
 -include tools/checks.mk
 -include tools/sim.mk
 -include flow/early.mk
+-include flow/views.mk
+-include flow/signoff.mk
 
 .PHONY: help bench mutants ci
 
 help:
-	@echo "targets: tech model bench mutants synth-slice synth-top place-slice place-top eq-slice early check-floorplan size ci"
+	@echo "targets: tech model bench mutants synth-slice synth-top place-slice place-top eq-slice early check-floorplan size views signoff ci"
 
 # Testbench on the RTL through the sign-off command
 bench:

@@ -3,8 +3,9 @@ Project checks
 
 The sign-off command judges the testbench, timing, power and the layout
 rules. It does not shift the scan chains, start the design from unknown
-values, read the threshold-voltage mix of a placed netlist or measure where
-the slices sit at the top. We hold those rules with four checks of our own.
+values, read the threshold-voltage mix of a placed netlist, measure where
+the slices sit at the top or time the two levels flat. We hold those rules
+with five checks of our own.
 Each prints a PASS or FAIL line for every figure it measures and exits
 non-zero on a failure, and also when a file, a tool or a line of its input
 can't be read or a run does not finish. Each has a test target that feeds it
@@ -44,10 +45,20 @@ reason. Logs and copies go to ``build/checks``.
      - placed DEF of each level
      - ``make floorplan-figures-test``: the slice without its first SRAM,
        and the top with slice 1 moved 12 um east
+   * - ``make flat-timing``
+     - no negative setup or hold slack in any path group of the flat block
+       at SS and FF, and no path between the two clocks without its
+       exception
+     - each level's netlist and parasitics from its own sign-off run
+     - ``make flat-timing-test``: a slice run without its SS parasitics,
+       and the logs of ``tests/cases/flat_timing`` with one figure garbled
+       and with a hold miss of 3 ps
 
-CI runs all four and their tests on the RTL and the placed slice, in about
-12 seconds. The top is not placed in CI, so its scan shift and figures run
-only by hand, in about 6 seconds more.
+CI runs the first four and their tests on the RTL and the placed slice, in
+about 12 seconds. The top is not placed in CI, so its scan shift and figures
+run only by hand, in about 6 seconds more. Flat timing needs both sign-off
+runs, so it runs by hand or in ``make signoff`` (about 30 seconds for both
+corners), while CI runs its test, which needs neither.
 
 Scan shift
 ----------
@@ -148,3 +159,45 @@ overlap it.
 ``build/pbf/4_place.def``. Set ``FIGURES_SLICE_DEF`` or ``FIGURES_TOP_DEF``
 to another DEF, or to nothing to leave that level out, as CI does for the
 top.
+
+Flat timing
+-----------
+
+Each level's sign-off run judges the level alone. The top times each slice
+by its Liberty view, and the slice times its ports against budgets, so
+neither sees a path from a top register through a slice to another register
+as it really is. The flat session reads the routed netlists of both levels
+from ``build/signoff/pbf_slice`` and ``build/signoff/pbf`` (the folders that
+``make signoff`` writes), links the top with the slice netlist in all eight
+places, reads the top's SPEF and the slice's SPEF once for each instance
+(``read_spef -path``), and times the top's functional SDC with propagated
+clocks. Each corner runs in a session of its own.
+
+The top's SDC names nothing inside a slice. The session reads the slice's
+SDC and carries two kinds of line into every instance that it finds by its
+cell name ``pbf_slice``:
+
+- each exception between ``core_clk`` and ``ring_clk`` (the crossing bound
+  of 1111 ps and the cut hold checks), set again between the registers of
+  those two clocks inside that instance, for example from the ``core_clk``
+  registers of ``g_slice[3].u_slice`` to its ``ring_clk`` registers
+- the derates on library cells, which only the SRAM has
+
+Any other exception of the slice's SDC stops the session, since it would
+need its own translation. The check then times each level alone on
+the same netlist, SPEF and its own SDC (the top with the slice's view of the
+same corner), so that the table compares like with like. The sign-off
+reports' own worst slacks are printed beside it.
+
+The check prints a line for each path group at each corner and fails on a
+negative worst slack, on any path between the two clocks that no exception
+covers, and on a missing netlist, SPEF, view or report, a session that
+stops, a missing figure or a figure line it can't read. A slice run without
+its SS parasitics, as ``make flat-timing-test`` gives it, stops the check
+before any session starts, and make exits with 2::
+
+    FAIL flat timing: build/checks/flat_test/slice/parasitics/SS.spef is missing
+
+The logs, with the worst paths of every group, and the table go to
+``build/checks/flat``. ``FLAT_SLICE_RUN`` and ``FLAT_TOP_RUN`` name other
+sign-off runs.

@@ -203,8 +203,13 @@ placement the flops of each clock are stitched in columns of 10 um (slice)
 or 20 um (top), snaking from the scan-in side to the scan-out side. A chain
 goes in at its head: whatever the scan-in port drove before hangs on the
 chain's last flop. A flop whose data comes from another clock's flop or a
-port (a synchronizer's first stage) is never the last of a chain. Repair
-then builds the ``scan_en`` buffer tree.
+port (a synchronizer's first stage) is never the last of a chain. The
+stitcher traces that data back through buffers and inverters, since
+synthesis often leaves an inverter in front of a synchronizer (the slice's
+``u_core_busy_sync.stage1`` has one), and it judges every flop before the
+chain is wired, so that the scan-out port on a flop's output is not taken
+for a port at the next flop's input. Repair then builds the ``scan_en``
+buffer tree.
 
 ===== ============ ========== ===========================================
 Level Chain        Clock      Contents

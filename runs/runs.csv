@@ -37,3 +37,4 @@ signoff,pbf_slice,8172ff5-dirty,-69,-1407,-1,,0,8125,13603,fourth whole run; del
 eco,pbf_slice,8172ff5-dirty,-82,-2966,6,0,0,8177,13206,delay cells off the failing paths; hold margin 3 ps on extracted wires; 365 nets routed again
 signoff,pbf_slice,8172ff5-dirty,-78,-2544,4,,0,8101,13198,fifth whole run; 26 checks pass; slack open on the handshake loop (ss; tt; select outputs) and record open; IR 0.26%; SRAM clock 48 ps ahead
 flat,pbf,7f31bd2,14,,,,,,,flat timing of both routed levels at SS; core_clk paths only; slice crossings not yet excepted per instance
+flat,pbf,7505144-dirty,14,0,4,,,,,flat timing at SS and FF with the slices' crossing exceptions in every instance; every path group meets; see runs/flat_timing_2.rst

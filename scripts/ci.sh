@@ -55,6 +55,7 @@ step xcheck make xcheck xcheck-test
 step scan-slice make scan-sim-slice scan-sim-test
 step vt-mix make vt-mix vt-mix-test
 step figures-slice make floorplan-figures floorplan-figures-test-slice FIGURES_TOP_DEF=
+step flat-timing-test make flat-timing-test
 
 # Cells and Vt mix of both levels, and the check's own refusal of an SLVT cell
 step size make size size-test

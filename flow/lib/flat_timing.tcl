@@ -1,6 +1,8 @@
 # Flat timing of the whole block: the top's and the slice's routed netlists
 # with each level's extracted parasitics, one corner per session
 
+source $::env(FLOW_DIR)/lib/timing_figures.tcl
+
 set corner $::env(CORNER)
 foreach library $::env(LIB_FILES) {
   read_liberty $library
@@ -10,20 +12,72 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design pbf
 
+set slices [get_cells -filter "ref_name == pbf_slice" *]
+if {[llength $slices] == 0} {
+  error "the top holds no instance of pbf_slice"
+}
+
 read_spef $::env(TOP_SPEF)
-for {set slice 0} {$slice < 8} {incr slice} {
-  read_spef -path "g_slice\[$slice\].u_slice" $::env(SLICE_SPEF)
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
 }
 
 # Port budgets refer to the mean clock arrival once the tree is built
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
-# Figures for the comparison with each level's own run
-puts "flat $corner setup worst slack [format %.1f [sta::worst_slack -max]] ps"
-puts "flat $corner setup total slack [format %.1f [sta::total_negative_slack -max]] ps"
-puts "flat $corner hold worst slack [format %.1f [sta::worst_slack -min]] ps"
+# Registers of each slice instance by clock
+set registers {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -cells -clock $clock] {
+    set name [get_full_name $cell]
+    set cut [string first / $name]
+    if {$cut > 0} {
+      dict lappend registers [list [string range $name 0 [expr {$cut - 1}]] [get_name $clock]] $cell
+    }
+  }
+}
+
+# Slice constraints in every instance
+# The top's SDC names nothing inside a slice. Each exception of the slice's
+# SDC between its two clocks is set again between the registers of those
+# clocks in every instance, and its derates on library cells (the SRAM's)
+# apply as they stand. Any other exception stops the session, since it
+# would need its own translation.
+set source [open $::env(SLICE_SDC)]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+
+set carried 0
+foreach line [split $text "\n"] {
+  set line [string trim $line]
+  if {[regexp {^set_timing_derate\M.*\[get_lib_cells\s} $line]} {
+    eval $line
+    incr carried
+    continue
+  }
+  if {![regexp {^set_(false_path|max_delay|min_delay|multicycle_path)\M} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(.*?)\s*-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]$} $line -> command options from to]} {
+    error "slice exception not between two clocks: $line"
+  }
+  foreach slice $slices {
+    set instance [get_full_name $slice]
+    foreach clock [list $from $to] {
+      if {![dict exists $registers [list $instance $clock]]} {
+        error "no register of $clock in $instance"
+      }
+    }
+    $command {*}$options -from [dict get $registers [list $instance $from]] \
+      -to [dict get $registers [list $instance $to]]
+  }
+  incr carried
+}
+puts "flat $corner slice constraints $carried carried into [llength $slices] instances"
+
+report_figures flat $corner
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap} -digits 1

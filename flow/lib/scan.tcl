@@ -109,24 +109,48 @@ proc scan_replace {scan_enable exclude} {
   }
 }
 
-# A synchronizer's first stage samples a flop of another clock or a port.
-proc first_stage {inst roots root} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [[$term getInst] getName]
-      if {[dict exists $roots $driver] && [dict get $roots $driver] ne $root} {
-        return 1
+# The flop that drives a net, looking through buffers and inverters, or
+# "port" when the net comes from one
+proc source_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return port
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [is_flop $driver]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
       }
     }
   }
-  return 0
+  return ""
+}
+
+# A synchronizer's first stage samples a flop of another clock or a port.
+# Synthesis often leaves an inverter or a buffer in front of it, so the
+# source is traced through those.
+proc first_stage {inst roots root} {
+  set source [source_flop [[$inst findITerm D] getNet]]
+  if {$source eq "port"} {
+    return 1
+  }
+  if {$source eq ""} {
+    return 0
+  }
+  set name [$source getName]
+  expr {[dict exists $roots $name] && [dict get $roots $name] ne $root}
 }
 
 # Order the flops of one clock in a serpentine of columns from the scan-in
@@ -189,6 +213,7 @@ proc scan_stitch {scan_in scan_out clock exclude column_width} {
   }
   if {$index != $last} {
     set tail [lindex $order $index]
+    puts "Scan chain $scan_in: [$tail getName] moved to the end, after [[lindex $order $last] getName]"
     set order [linsert [lreplace $order $index $index] end $tail]
   }
 

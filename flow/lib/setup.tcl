@@ -62,3 +62,25 @@ proc open_stage {stage} {
 proc save_stage {stage} {
   write_db $::env(BUILD_DIR)/$stage.odb
 }
+
+# Libraries of one corner (ss, tt or ff) alone, for a view of that corner
+proc read_corner_libraries {corner} {
+  set libraries [dict create ss $::env(SLOW_LIB_FILES) tt $::env(TYPICAL_LIB_FILES) ff $::env(FAST_LIB_FILES)]
+  foreach library [dict get $libraries $corner] {
+    read_liberty $library
+  }
+}
+
+# A copy of the SDC without set_driving_cell, for the timing views. A
+# driving cell on the clock port would be counted into every arc.
+proc write_view_sdc {sdc copy} {
+  set source [open $sdc]
+  set target [open $copy w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+}

@@ -1,0 +1,18 @@
+# One level alone on its routed netlist, parasitics and own SDC, as the flat session counts it
+
+source $::env(FLOW_DIR)/lib/timing_figures.tcl
+
+foreach library $::env(LIB_FILES) {
+  read_liberty $library
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+report_figures $::env(DESIGN) $::env(CORNER)
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
