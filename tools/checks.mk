@@ -186,26 +186,81 @@ floorplan-figures-test-top:
 	else cat $(CHECKS_DIR)/figures_test/top.log; exit 1; fi
 
 # Flat timing of the hierarchy with laypnr: each level's netlist and
-# parasitics from its own sign-off run, at SS and at FF, one corner a session
-FLAT_SLICE_RUN ?= build/signoff/slice_full
-FLAT_TOP_RUN ?= build/signoff/top_full
-FLAT_DIR := build/checks/flat
+# parasitics from its own sign-off run, at SS and at FF, one corner a session.
+# Each level is also timed alone with its own SDC, the top on the slice's view
+# of the same corner, for the comparison.
+SIGNOFF_DIR ?= build/signoff
+FLAT_SLICE_RUN ?= $(SIGNOFF_DIR)/pbf_slice
+FLAT_TOP_RUN ?= $(SIGNOFF_DIR)/pbf
+FLAT_DIR ?= $(CHECKS_DIR)/flat
+FLAT_CORNERS ?= SS FF
+FLAT_THREADS ?= 4
+FLAT_TEST_DIR := $(CHECKS_DIR)/flat_test
+lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-test
+
+# $(1) label of the log, $(2) script; the inputs come in the environment
+define flat_session
+	$(CHECK_PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(FLAT_DIR)/$(1)_$$corner.log flow/lib/$(2) > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/$(1)_$$corner.log; echo "FAIL flat timing: the $(1) session stopped at $$corner"; exit 1; }
+endef
 
 flat-timing:
+	@for file in $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
+	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_RUN)/parasitics/$(corner).spef $(FLAT_TOP_RUN)/parasitics/$(corner).spef) \
+	  $(foreach corner,$(FLAT_CORNERS),$(TECH_DIR)/liberty_$(corner).txt $(SLICE_BUILD)/pbf_slice_$(call lowercase,$(corner)).lib); do \
+	  test -f $$file || { echo "FAIL flat timing: $$file is missing"; exit 1; }; \
+	done
 	@mkdir -p $(FLAT_DIR)
-	@for corner in SS FF; do \
-	  for file in $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
-	              $(FLAT_SLICE_RUN)/parasitics/$$corner.spef $(FLAT_TOP_RUN)/parasitics/$$corner.spef; do \
-	    test -f $$file || { echo "FAIL flat timing: $$file is missing"; exit 1; }; \
-	  done; \
-	  CORNER=$$corner LIB_FILES="$$(cat build/tech/liberty_$$corner.txt)" \
+	@rm -f $(FLAT_DIR)/*.log $(FLAT_DIR)/table.txt
+	@for corner in $(FLAT_CORNERS); do \
+	  view=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; \
+	  export FLOW_DIR=flow CORNER=$$corner LIB_FILES="$$(cat $(TECH_DIR)/liberty_$$corner.txt)"; \
 	  SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
 	  SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
-	  SDC_FILE=constraints/pbf_func.sdc \
-	  laypnr -threads 4 -no_splash -exit -log $(FLAT_DIR)/$$corner.log flow/lib/flat_timing.tcl > /dev/null \
-	    || { tail -20 $(FLAT_DIR)/$$corner.log; exit 1; }; \
-	  grep "^flat $$corner" $(FLAT_DIR)/$$corner.log; \
-	  test $$(grep -c "^flat $$corner" $(FLAT_DIR)/$$corner.log) -eq 3 || { echo "FAIL flat timing: no figures at $$corner"; exit 1; }; \
+	  SDC_FILE=constraints/pbf_func.sdc SLICE_SDC=constraints/pbf_slice_func.sdc \
+	  $(call flat_session,flat,flat_timing.tcl); \
+	  DESIGN=pbf_slice NETLIST=$(FLAT_SLICE_RUN)/layout/final.v SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef \
+	  SDC_FILE=constraints/pbf_slice_func.sdc \
+	  $(call flat_session,pbf_slice,level_timing.tcl); \
+	  LIB_FILES="$$LIB_FILES $$view" DESIGN=pbf NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	  SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef SDC_FILE=constraints/pbf_func.sdc \
+	  $(call flat_session,pbf,level_timing.tcl); \
 	done
+	$(CHECK_PYTHON) scripts/flat_timing.py --logs $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --table $(FLAT_DIR)/table.txt \
+	  --report pbf_slice=$(FLAT_SLICE_RUN)/report.json --report pbf=$(FLAT_TOP_RUN)/report.json
+
+# The check must fail on a slice run without its SS parasitics (the other
+# files are empty stand-ins, since it stops before any session), and on the
+# logs of tests/cases/flat_timing with one figure garbled and with one hold
+# miss. Those logs, as they stand, must pass.
+FLAT_CASES := tests/cases/flat_timing
+
+flat_judge = $(CHECK_PYTHON) scripts/flat_timing.py --corners "SS FF" --logs
+
+flat-timing-test:
+	@rm -rf $(FLAT_TEST_DIR)
+	@mkdir -p $(FLAT_TEST_DIR)/slice/layout $(FLAT_TEST_DIR)/top/layout $(FLAT_TEST_DIR)/top/parasitics
+	@touch $(FLAT_TEST_DIR)/slice/layout/final.v $(FLAT_TEST_DIR)/top/layout/final.v \
+	  $(FLAT_TEST_DIR)/top/parasitics/SS.spef $(FLAT_TEST_DIR)/top/parasitics/FF.spef
+	@if $(MAKE) --no-print-directory flat-timing FLAT_SLICE_RUN=$(FLAT_TEST_DIR)/slice FLAT_TOP_RUN=$(FLAT_TEST_DIR)/top \
+	    FLAT_DIR=$(FLAT_TEST_DIR)/missing > $(FLAT_TEST_DIR)/missing.log 2>&1; then \
+	  echo "flat-timing passed a slice run without parasitics"; exit 1; \
+	elif grep "^FAIL flat timing: $(FLAT_TEST_DIR)/slice/parasitics/SS.spef is missing" $(FLAT_TEST_DIR)/missing.log; then :; \
+	else tail -5 $(FLAT_TEST_DIR)/missing.log; echo "flat-timing failed the missing SPEF for another reason"; exit 1; fi
+	@$(flat_judge) $(FLAT_CASES) > $(FLAT_TEST_DIR)/cases.log 2>&1 \
+	  || { tail -5 $(FLAT_TEST_DIR)/cases.log; echo "flat-timing failed the logs of $(FLAT_CASES)"; exit 1; }
+	@for fault in garbled miss; do mkdir -p $(FLAT_TEST_DIR)/$$fault; cp $(FLAT_CASES)/*.log $(FLAT_TEST_DIR)/$$fault/; done
+	@sed -i -E 's/^(flat SS core_clk setup worst) [-0-9.]+ ps/\1 -inf ps/' $(FLAT_TEST_DIR)/garbled/flat_SS.log
+	@sed -i -E 's/^(flat FF core_clk hold worst) [-0-9.]+ ps total [-0-9.]+ ps/\1 -3.0 ps total -5.5 ps/' $(FLAT_TEST_DIR)/miss/flat_FF.log
+	@for fault in garbled miss; do \
+	  if $(flat_judge) $(FLAT_TEST_DIR)/$$fault > $(FLAT_TEST_DIR)/$$fault.log 2>&1; then \
+	    echo "flat-timing passed the $$fault logs"; exit 1; \
+	  fi; \
+	done
+	@grep "^FAIL flat timing: .*unparsed line: flat SS core_clk setup worst -inf" $(FLAT_TEST_DIR)/garbled.log \
+	  && grep "^FAIL flat timing: .*no setup figures for core_clk" $(FLAT_TEST_DIR)/garbled.log \
+	  && grep "^FAIL flat FF core_clk hold worst -3.0 ps" $(FLAT_TEST_DIR)/miss.log \
+	  || { echo "flat-timing failed the garbled or missed logs for another reason"; exit 1; }
+	@echo "flat-timing failed the missing SPEF, the garbled figure and the hold miss, as it must"

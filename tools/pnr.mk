@@ -29,21 +29,22 @@ SLICE_SCRIPTS = flow/lib/setup.tcl flow/pbf_slice/settings.tcl
 TOP_SCRIPTS = flow/lib/setup.tcl flow/pbf/settings.tcl
 
 # One laypnr session: $(1) level, $(2) script, $(3) build folder, $(4) netlist,
-# $(5) SDC, $(6) extra LEFs, $(7) extra slow libraries, $(8) extra fast libraries
+# $(5) SDC, $(6) extra LEFs, $(7) extra slow libraries, $(8) extra fast libraries,
+# $(9) extra typical libraries
 define pnr_session
 	@mkdir -p $(3)/logs
 	@echo "$(PNR) $(1)/$(2) -> $(3)"
 	@FLOW_DIR=flow BUILD_DIR=$(3) NETLIST=$(4) SDC_FILE=$(5) THREADS=$(PNR_THREADS) \
 	PLATFORM_DIR=$(PNR_PLATFORM) TECH_LEF=$(PNR_TECH_LEF) SC_LEF="$(PNR_SC_LEF)" \
 	ADDITIONAL_LEFS="$(PNR_SRAM_LEF) $(6)" \
-	SLOW_LIB_FILES="$(PNR_SLOW_LIBS) $(7)" FAST_LIB_FILES="$(PNR_FAST_LIBS) $(8)" TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIBS)" \
+	SLOW_LIB_FILES="$(PNR_SLOW_LIBS) $(7)" FAST_LIB_FILES="$(PNR_FAST_LIBS) $(8)" TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIBS) $(9)" \
 	CORNER=$(CORNER) \
 	$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(3)/logs/$(basename $(notdir $(2))).log flow/$(1)/$(2) \
 	  > /dev/null || { tail -20 $(3)/logs/$(basename $(notdir $(2))).log; exit 1; }
 endef
 
 slice_session = $(call pnr_session,pbf_slice,$(1),$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
-top_session = $(call pnr_session,pbf,$(1),$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF),$(SLICE_LIB_SS),$(SLICE_LIB_FF))
+top_session = $(call pnr_session,pbf,$(1),$(TOP_BUILD),$(TOP_NETLIST),$(TOP_SDC),$(SLICE_LEF),$(SLICE_LIB_SS),$(SLICE_LIB_FF),$(SLICE_LIB_TT))
 
 .PHONY: floorplan-slice power-slice pins-slice scan-slice global-slice place-slice route-global-slice abstract-slice picture-slice
 .PHONY: floorplan-top power-top pins-top scan-top place-top picture-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-test
@@ -90,7 +91,7 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_place.odb flow/pbf_slice/global_rou
 
 # The slice's views: one session a corner, from an SDC without driving cells,
 # on the final database
-$(SLICE_LEF): $(SLICE_BUILD)/6_final.odb flow/pbf_slice/abstract.tcl
+$(SLICE_LEF): $(SLICE_BUILD)/6_final.odb flow/lib/setup.tcl flow/pbf_slice/abstract.tcl
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ss
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=tt
 	$(MAKE) -f tools/pnr.mk --no-print-directory slice-view CORNER=ff

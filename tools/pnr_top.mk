@@ -1,6 +1,6 @@
-# Top stages after placement with laypnr: clock tree, routing, ECO, fill
+# Top stages after placement with laypnr: clock tree, routing, ECO, fill, GDS and views
 
-.PHONY: cts-top groute-top route-top eco-top final-top gds-top picture-route-top
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top views-top top-view picture-route-top
 
 TOP_LATE_STAGES = $(addprefix $(TOP_BUILD)/,5_cts.odb 6_1_grt.odb 6_2_route.odb 6_3_eco.odb 6_final.odb 6_final.def 6_final.v)
 $(TOP_LATE_STAGES): export PNR_TOOL_SETTINGS = tools/pnr_top.tcl
@@ -45,6 +45,26 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(SLICE_GDS) flow/pbf/merge_g
 	$(TOP_PYTHON) flow/pbf/merge_gds.py $(PNR_PLATFORM)/KLayout/asap7.lyt $@ $< \
 	  --lef $(TOP_GDS_LEFS) --gds $(TOP_GDS_CELLS) $(SLICE_GDS) --empty 'fakeram_*' \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { cat $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+# The top's views: one session a corner on the final database, each with the
+# slice's view of its own corner, from an SDC without driving cells
+TOP_LEF = $(TOP_BUILD)/pbf.lef
+TOP_LIBS = $(addprefix $(TOP_BUILD)/pbf_,ss.lib tt.lib ff.lib)
+TOP_SPEFS = $(addprefix $(TOP_BUILD)/pbf_,ss.spef tt.spef ff.spef)
+TOP_VIEW_THREADS ?= 6
+
+views-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_SPEFS) $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.gds
+
+$(TOP_LEF): $(TOP_BUILD)/6_final.odb flow/lib/setup.tcl flow/pbf/abstract.tcl $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+	$(MAKE) --no-print-directory top-view CORNER=ss
+	$(MAKE) --no-print-directory top-view CORNER=tt
+	$(MAKE) --no-print-directory top-view CORNER=ff
+
+$(TOP_LIBS) $(TOP_SPEFS): $(TOP_LEF)
+
+top-view: PNR_THREADS = $(TOP_VIEW_THREADS)
+top-view:
+	$(call top_session,abstract.tcl)
 
 TOP_ROUTE_PICTURE_PIXELS ?= 900
 

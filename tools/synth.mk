@@ -20,10 +20,13 @@ build/pbf_slice/synth/pbf_slice.v: tools/synth.tcl designs/pbf_slice.json constr
 
 # The slice is a black box, timed by its own slow view where the layout has
 # written one. The view is no prerequisite, so that this target never starts
-# the slice's layout: after a new view, run make -B synth-top.
-build/pbf/synth/pbf.v: tools/synth.tcl design.json constraints/pbf_func.sdc $(SYNTH_TOP_RTL) $(SYNTH_TECH)
+# the slice's layout: after a new view, run make -B synth-top. The sign-off
+# build sets SYNTH_TOP_FOLLOWS_VIEW=1, which makes the view a prerequisite.
+SYNTH_TOP_VIEW = $(if $(SYNTH_TOP_FOLLOWS_VIEW),build/pbf_slice/pbf_slice_ss.lib)
+
+build/pbf/synth/pbf.v: tools/synth.tcl design.json constraints/pbf_func.sdc $(SYNTH_TOP_RTL) $(SYNTH_TECH) $(SYNTH_TOP_VIEW)
 	@mkdir -p $(@D)
-	SYNTH_BLACKBOX=pbf_slice SYNTH_LIB="$(SYNTH_SLICE_LIB)" \
+	SYNTH_BLACKBOX=pbf_slice SYNTH_LIB="$(or $(SYNTH_TOP_VIEW),$(SYNTH_SLICE_LIB))" \
 	$(GATESYN) tools/synth.tcl pbf $(@D) constraints/pbf_func.sdc $(SYNTH_TOP_RTL) \
 		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
