@@ -69,11 +69,11 @@
       "+test=collisions +seed=3",
       "+test=atomics +seed=4",
       "+test=partial +seed=5",
-      "+test=illegal +seed=6",
+      "+test=illegal,ownership +seed=6",
       "+test=backpressure +seed=7",
-      "+test=ring +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=ring_reset +seed=10",
+      "+test=ring,ring_backpressure +seed=8",
+      "+test=core_reset,read_after_clear +seed=9",
+      "+test=ring_reset,ring_release +seed=10",
       "+test=overwrite +seed=11",
       "+test=cases"
     ]

@@ -40,10 +40,10 @@ set_output_delay {*}$core -max 555 [get_ports {pt_out_data* pt_out_ctrl*}]
 set_output_delay {*}$core -min 0 [get_ports {pt_out_data* pt_out_ctrl*}]
 
 # Ring
-set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
 
 
 # Test ports; chain 9 runs through the ring flops
@@ -58,10 +58,11 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$ring -max 555 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[9]}]
 
-# Asynchronous resets
-# A reset reaches the port handshakes through the clear pins of the reset
-# stages, so its assertion is bounded by one period of its clock.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-# Release is synchronized, so the resets keep no hold or removal check.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# Resets
+# Each reset port feeds only the first stage of its synchronizer, which
+# samples it for assertion and release alike. The port keeps the budget of
+# any other port, so that this wire stays short.
+set_input_delay {*}$core -max 555 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring -max 555 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]

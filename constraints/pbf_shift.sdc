@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift with the distributed resets held inactive, so that only the chains
-# and the clear pins of the unscanned reset stages are timed here.
+# and the unscanned reset stages are timed here.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -40,12 +40,12 @@ set_output_delay {*}$core -max 4000 [get_ports {pt_out_data* pt_out_ctrl*}]
 set_output_delay {*}$core -min 0 [get_ports {pt_out_data* pt_out_ctrl*}]
 
 # Ring
-set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
 
-# Resets, which reach only the reset stages' clear pins in test mode
+# Resets, which reach only the unscanned reset stages in test mode
 set_input_delay {*}$core -max 4000 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]

@@ -30,24 +30,25 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # Engine side, straight to the top's engine ports
+# Inputs keep 100 ps for the top's port buffer, a hold cell and the wire.
 set engine_in [get_ports {eng_req_valid eng_req_opcode* eng_req_addr* eng_req_data* eng_req_be* eng_req_tag* eng_rsp_ready}]
 set engine_out [get_ports {eng_req_ready eng_rsp_valid eng_rsp_data* eng_rsp_tag* eng_rsp_status*}]
-set_input_delay {*}$core -max 550 $engine_in
+set_input_delay {*}$core -max 600 $engine_in
 set_input_delay {*}$core -min 0 $engine_in
 set_output_delay {*}$core -max 550 $engine_out
 set_output_delay {*}$core -min 0 $engine_out
 
 # Crossbar handshakes, closed through the arbiters at the spine centre
 # The selects start the loop and the grants end it, so the slice gets only
-# 100 ps from its clock to a select pin and 120 ps from a grant pin to setup.
+# 115 ps from its clock to a select pin and 205 ps from a grant pin to setup.
 set select [get_ports {src_bank_select* bank_rsp_engine_select*}]
 set offer [get_ports {src_valid src_payload* bank_rsp_valid bank_rsp_payload*}]
 set grant [get_ports {src_ready bank_rsp_pop}]
-set_output_delay {*}$core -max 978 $select
+set_output_delay {*}$core -max 963 $select
 set_output_delay {*}$core -min 0 $select
 set_output_delay {*}$core -max 900 $offer
 set_output_delay {*}$core -min 0 $offer
-set_input_delay {*}$core -max 958 $grant
+set_input_delay {*}$core -max 873 $grant
 set_input_delay {*}$core -min 0 $grant
 
 # Crossbar registers at the spine centre
@@ -58,10 +59,10 @@ set_output_delay {*}$core -max 600 [get_ports bank_credit]
 set_output_delay {*}$core -min 0 [get_ports bank_credit]
 
 # Ring
-set_input_delay {*}$ring -max 4500 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 4500 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set_output_delay {*}$ring -max 4500 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data* ring_in_ready}]
 
 # Resets and identity
 set_input_delay {*}$core -max 300 [get_ports core_rst_n]

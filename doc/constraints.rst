@@ -70,24 +70,20 @@ The top's budgets are the specification's.
      - 4000 ps
    * - ``core_rst_n``
      - ``core_clk``
-     - bound of 1111 ps
+     - 555 ps
      - 4000 ps
    * - ``ring_rst_n``
      - ``ring_clk``
-     - bound of 10000 ps
+     - 555 ps
      - 4000 ps
 
-In ``func`` the resets are asynchronous inputs. A falling reset clears the
-synchronizer and distribution stages at once, and through their clear pins it
-reaches the slices' reset levels and so the port handshakes, which it must
-close before the next edge. Each reset therefore has a ``set_max_delay
--ignore_clock_latency`` of one period of its clock from the port, which
-includes the output delay of the handshake it closes (so ``core_rst_n`` to
-``eng<e>_req_ready`` has 1111 - 500 = 611 ps), and no hold or removal check,
-since the release passes the two-stage synchronizer. In ``shift``
-``test_mode`` holds the distributed levels inactive, and the reset ports reach
-only the clear pins of the unscanned reset stages, so they are timed as
-ordinary inputs with the mode's budget.
+The resets are asynchronous inputs, but each feeds only the first stage of
+its two-flop synchronizer, which samples it for assertion and release alike
+(no stage has a clear pin). The ports therefore keep the ordinary 555 ps
+budget, which only keeps the wire from the west edge short, and the
+synchronizer takes the metastability. Every later stage, down to the
+logic's synchronous resets and the port handshakes, is an ordinary timed
+path. In ``shift`` ``test_mode`` holds the distributed levels inactive.
 
 Slice ports
 -----------
@@ -120,52 +116,60 @@ counted from the clock edge at the slice's registers.
      - Ends at (ps)
    * - Clock-to-output of the select register, output buffer
      - slice
-     - 100
-     - 100
+     - 115
+     - 115
    * - Uncertainty, kept by the slice's output check
      -
      - 33
-     - 133
+     - 148
    * - Wire to the spine centre
      - top
      - 150
-     - 283
+     - 298
    * - Arbiter (one AND-NOR stage per request) and the OR of the grants
      - top
      - 250
-     - 533
+     - 548
    * - Wire back to the slice
      - top
      - 150
-     - 683
+     - 698
    * - Margin for the 5% derate and for wires slower than their best
      - top
-     - 275
-     - 958
+     - 175
+     - 873
    * - Grant as the last select in front of each register, or the enable
        of a clock gate, and setup
      - slice
-     - 120
+     - 205
      - 1078
    * - Uncertainty, kept by the slice's input check
      -
      - 33
      - 1111
 
-So the selects have an output delay of 978 ps (1111 - 133) and the grants an
-input delay of 958 ps. Both slice figures are close to the cells alone: a
-scan flop's clock-to-output is about 60 ps at SS and the 10 fF port load
-takes one strong inverter, and behind a grant pin there is one buffer, one
-mux and about 30 ps of setup (40 ps for a clock gate's enable). A budget
-that tight makes synthesis and placement build the slice's side as fast as
-it can be, and leaves the top the 825 ps between the two pins. The earlier
-split gave the slice 178 ps and 278 ps, and the slice used them.
+So the selects have an output delay of 963 ps (1111 - 148) and the grants an
+input delay of 873 ps. The slice figures come from the first routed slice.
+By the cells alone a select needs about 100 ps (a scan flop's clock-to-output
+of about 60 ps at SS and one strong inverter for the 10 fF port load) and a
+grant about 120 ps (one buffer, one mux and about 30 ps of setup, 40 ps for
+a clock gate's enable). Once the clock tree was built, the select registers'
+clock came 20 to 30 ps after the mean arrival that the budgets count from,
+and each grant path held a delay cell for hold at FF (about 48 ps) behind a
+capture clock up to 32 ps early. The routed slice then needed about 110 ps
+for a select and 200 ps behind a grant, and missed its own check by 78 ps
+with the earlier split of 100 and 120 ps. Flat timing of both routed levels
+(runs/flat_timing_1.rst) met the same loop with 17.6 ps to spare, so the top
+used about 720 ps between the pins. The split above gives each level a few
+picoseconds of that spare.
 
-The 275 ps of margin is large on purpose. The derate takes about 45 ps over
-the loop, and repair stops sizing once a path meets, so the placed wires
-and the arbiter come out slower than the ideal figures above. In the first
-placement with this split the wires took about 190 ps each way and the
-arbiter and OR about 380 ps, and the worst loop still met with 126 ps.
+The top's margin was 275 ps in the first split, on purpose. The derate
+takes about 45 ps over the loop, and repair stops sizing once a path meets,
+so the placed wires and the arbiter come out slower than the ideal figures
+above. In the first placement the wires took about 190 ps each way and the
+arbiter and OR about 380 ps. The top is timed against the slice's own
+Liberty model, not against these budgets, so its check and flat timing judge
+the loop as built.
 
 The payloads and the valids keep an output delay of 900 ps (178 ps for the
 slice). A payload reaches the top's request or response register through a
@@ -184,11 +188,11 @@ register of the top. The remaining budgets follow from that.
      - Reason
    * - ``src_bank_select``, ``bank_rsp_engine_select``
      - ``core_clk``
-     - out 978 ps
+     - out 963 ps
      - Handshake requests, derived above
    * - ``src_ready``, ``bank_rsp_pop``
      - ``core_clk``
-     - in 958 ps
+     - in 873 ps
      - Handshake grants, derived above
    * - ``src_valid``, ``src_payload``, ``bank_rsp_valid``, ``bank_rsp_payload``
      - ``core_clk``
@@ -204,8 +208,8 @@ register of the top. The remaining budgets follow from that.
      - Registered pulse to the credit counter at the spine centre: 150 ps of wire and the counter's update
    * - ``eng_req_*``, ``eng_rsp_*``
      - ``core_clk``
-     - 550 ps
-     - The top's 500 ps, plus 50 ps for its port buffer and the short wire from the die edge
+     - in 600 ps, out 550 ps
+     - The top's 500 ps, plus its port buffer and the short wire from the die edge. An input also passes a hold cell at the top (about 40 ps at SS), because the slice's engine registers take their clock from the slice's own tree while the top's budget counts from the mean arrival. Routed tops missed setup by 22 ps on ``eng3_req_valid`` with 50 ps for all of it, and by 8 ps on ``eng5_req_valid`` with 80 ps.
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 4500 ps

@@ -109,7 +109,9 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        reset level.
      - ``+test=core_reset`` and ``+test=ring_reset`` check that no transfer
        is taken from the first edge after the reset falls.
-     - passes since commit 36024ba
+     - superseded by R11: the clearing stages are gone, and commands taken in
+       the four cycles before the level asserts are dropped like any command
+       in flight, as the specification now states
    * - R9
      - minor
      - The plan kept the spare latency cycle for a repeater on a crossbar
@@ -128,3 +130,55 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        the project's size script, and ``ROB_DEPTH`` is set to come nearest.
      - Size script in CI against the estimates.
      - in CI: ``make size`` reports both levels against 21,000 and 17,000
+   * - R11
+     - serious
+     - The reset stages cleared asynchronously, so the distributed level fell
+       at any time in the cycle. With a write waiting at a bank queue's read
+       pointer 3 and ``core_rst_n`` falling near an edge, pointer bit 1 takes
+       the reset and bit 0 and the valid flag do not. The pointer reads 1
+       with valid set, the next edge writes entry 1's old data to its word
+       again, and a word that no command in flight addressed goes back to an
+       old value. ``req_ready`` and ``rsp_valid`` fell between edges too.
+     - Assertion is synchronized like release, by flops without a clear; the
+       level follows the port by four edges and reaches every slice, the
+       crossbars and the port gating on the same edge, as a timed path.
+     - ``+test=core_reset`` and ``+test=ring_reset`` move the reset ports at
+       random points of the cycle, a third of them within 20 ps of an edge,
+       and every run checks that the port handshakes change only just after
+       an edge of their clock. An RTL probe (on in the simulator runs of
+       ``make sim``) checks that all slices and the crossbars see the same
+       reset level at every edge. Sign-off timing
+       now times every reset stage as a register path.
+     - passes in the sign-off bench run; the old RTL fails the edge check (``req_ready`` changed 19 ps after an edge), and the probe fails with the crossbars' second stage bypassed
+   * - R12
+     - serious
+     - The ring had no ready. A LIMIT write sent in the first ring cycle after
+       ``ring_rst_n`` rose was dropped by nodes still in reset, and the
+       manager waited for it for ever. A read of ERRORS 10 ns after its clear
+       returned the copy from before the clear, which software takes for a
+       new error.
+     - Valid/ready on every hop (``ring_in_ready``, ``ring_out_ready``), with
+       a second register per node so that ready comes from registers. A read
+       after a clear of the same register waits in its node until the core's
+       copy returns the applied clear bits; a core reset ends the wait with
+       the packet's error bit.
+     - ``+test=ring_release`` (a packet offered through each release),
+       ``+test=ring_backpressure`` (random ``ring_out_ready``, the ring
+       stalled full) and ``+test=read_after_clear`` (clear then read at
+       once, with and without traffic, and core resets during a waiting
+       read).
+     - passes in the sign-off bench run, longest wait 7 of 12 ring cycles; the old RTL loses and reorders packets and returns counts from before a clear in these runs
+   * - R13
+     - minor
+     - The plan did not say whether a slice's counters follow its engine or
+       its bank. With traffic spread evenly over the banks both readings give
+       the same counts, so a test of the planned workload cannot tell them
+       apart.
+     - The specification already said the bank: a slice counts and logs the
+       commands its bank completes, whichever engine sent them, with the
+       full 14-bit address. The example of engine 0 reading bank 3 is now in
+       the register description.
+     - ``+test=ownership``: engine 0 reads word 3 a hundred times and sends
+       an illegal opcode there; slice 3 counts and logs them, slice 0 does
+       not.
+     - passes in the sign-off bench run; a bench that credits the engine's own slice fails it

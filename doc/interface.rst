@@ -34,23 +34,37 @@ Clocks and resets
      - asynchronous, active low
      - Resets the ring domain.
 
-Each reset asserts at once: from the first ``core_clk`` (or ``ring_clk``)
-edge after the reset port falls, no port of that domain accepts a transfer
-and no output of that domain offers one. Deassertion is synchronized in the
-top and distributed to the slices through registers of equal depth, so every
-slice leaves reset on the same edge.
+Each reset is synchronized in the top, for assertion as well as release, by
+two registers without asynchronous clear. The synchronized level is sent to
+the slices and to the top's crossbars through two more registers, so every
+flop of the domain, and every port handshake gated by it, sees the reset
+level change on the same edge. The level follows the reset port by exactly
+four rising edges of the domain's clock, so a reset must be held low for at
+least four cycles of that clock with the clock running. A pulse shorter than
+one cycle may be missed.
 
-The core domain leaves reset at the fourth rising edge of ``core_clk`` at which
-``core_rst_n`` is sampled high. ``eng<e>_req_ready`` is high right after that
-edge, so a request offered from the release of ``core_rst_n`` is accepted at
-the fifth such edge. The ring domain leaves reset likewise at the fourth
-rising edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high, and a
-packet entering on the next edge is taken.
+The core domain enters reset after the fourth rising edge of ``core_clk`` at
+which ``core_rst_n`` is sampled low. From then on no engine port accepts a
+transfer and no response is offered. Commands taken in the cycles before are
+handled as at any other time until the level asserts, and are then dropped
+like the rest of the traffic in flight. The core domain leaves reset at the
+fourth rising edge at which ``core_rst_n`` is sampled high.
+``eng<e>_req_ready`` is high right after that edge, so a request offered from
+the release of ``core_rst_n`` is accepted at the fifth such edge.
+
+The ring domain behaves the same way on ``ring_clk``. ``ring_in_ready`` is
+low from the fourth rising edge at which ``ring_rst_n`` is sampled low, and
+high again right after the fourth edge at which it is sampled high, so a
+packet offered from the release is taken at the fifth.
+
+At power-up both reset ports must be held low together until each has been
+sampled low at four edges of its clock, so that neither domain leaves reset
+while the other still holds unknown values. After that either reset can be
+used alone.
 
 With ``test_mode`` high the distributed reset levels are held inactive, so
-that scan capture is not disturbed from the reset pins. The reset ports then
-clear only the synchronizer and distribution registers, which are not
-scanned.
+that scan capture is not disturbed from the reset pins. The synchronizer and
+distribution registers are not scanned.
 
 Top ports
 ---------
@@ -125,10 +139,20 @@ Engine ``e`` (0 to 7) is attached to slice ``e``.
      - in
      - 1, 43
      - Ring packet in, on ``ring_clk``
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - The ring takes the packet at the edge at which valid and ready are
+       both high
    * - ``ring_out_valid``, ``ring_out_data``
      - out
      - 1, 43
      - Ring packet out, on ``ring_clk``
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - The manager takes the packet at the edge at which valid and ready are
+       both high
    * - ``scan_en``
      - in
      - 1
@@ -279,33 +303,42 @@ Where requests meet
    * - Ring access against a core update
      - A read of ERRORS, READS, WRITES or ATOMICS returns a value that the
        register held at some time in the 8 ``ring_clk`` cycles before the
-       packet reached its node. A clear takes effect in the core exactly
-       once, within 8 ``ring_clk`` cycles of the write; commands that
-       complete in that window may or may not be counted. Two clears of one
-       register less than 8 ``ring_clk`` cycles apart may take effect as one.
+       packet left its node. An access to one of these registers that
+       reaches its node while an earlier clear of the same register is not
+       yet shown in the core's copy waits there until it is (at most 12
+       ``ring_clk`` cycles from the cycle in which it is the oldest packet in
+       its node). A read therefore never returns a value from
+       before a clear, and a second clear is sent only once the first has
+       taken effect. The same wait can follow a core or ring reset, for a
+       clear that was written before it. A clear takes effect in the core
+       exactly once, within 8 ``ring_clk`` cycles of leaving its node;
+       commands that complete in that window may or may not be counted.
        A LIMIT write takes effect in the core within 8 ``ring_clk`` cycles;
        until then the old limit applies.
    * - Core reset alone, in mid-traffic
-     - From the first ``core_clk`` edge after ``core_rst_n`` falls, no
-       request is taken and no response offered. Commands taken and not yet
+     - From the edge at which the core's reset level asserts (see Clocks and
+       resets), no request is taken and no response offered. Commands taken
+       and not yet
        answered are dropped without a response, and the engines must count
        them as lost. SRAM contents are kept. A word that a dropped command
        addressed holds either its value before that command or the value
        that the command would have written; every other word is unchanged.
        Counters and error flags clear. The ring keeps running and LIMIT
-       keeps its value. The ring sees the core reset at most 3 ``ring_clk``
+       keeps its value. The ring sees the core reset at most 4 ``ring_clk``
        cycles after ``core_rst_n`` falls; from then until the core has left
        reset and its first copy has reached the ring (within 8 ``ring_clk``
        cycles after the core leaves reset), an access to ERRORS, READS,
-       WRITES or ATOMICS returns the error bit and clears nothing. A clear
+       WRITES or ATOMICS returns the error bit and clears nothing, and a read
+       that was waiting for a clear ends so too. A clear
        that reaches its node before the ring sees the reset returns without
        the error bit, and clears nothing that is counted after the core
        leaves reset. The core's copy of LIMIT restarts at ``ROB_DEPTH`` and
        returns to the ring's value within 8 ``ring_clk`` cycles after the
        core leaves reset.
    * - Ring reset alone, in mid-traffic
-     - Packets in the ring are dropped and ``ring_out_valid`` is low from the
-       first ``ring_clk`` edge after ``ring_rst_n`` falls. LIMIT returns to
+     - Packets in the ring are dropped. ``ring_out_valid`` and
+       ``ring_in_ready`` are low from the edge at which the ring's reset level
+       asserts until it is released. LIMIT returns to
        ``ROB_DEPTH``. The core keeps running with the limit it had; its copy
        follows the ring's ``ROB_DEPTH`` within 8 ``ring_clk`` cycles after
        the ring leaves reset. Counters and error flags are unaffected, and
@@ -317,8 +350,8 @@ Where requests meet
    * - First cycle after a reset
      - A request offered in the first cycle in which ``req_ready`` is high
        again is taken and answered as at any other time. A ring packet
-       entering on the first edge after the ring leaves reset is handled as
-       at any other time.
+       offered in the first cycle in which ``ring_in_ready`` is high again is
+       taken and handled as at any other time.
 
 Latency and throughput
 ----------------------
@@ -337,8 +370,20 @@ Ring
 
 A management ring runs on ``ring_clk``. It enters on the west edge, runs
 through one register stage in each slice in the order 0, 1, 2, 3, 7, 6, 5, 4,
-and leaves on the west edge, so a packet leaves exactly 8 ``ring_clk`` cycles
-after it entered. A packet may enter in every cycle.
+and leaves on the west edge. Every hop is a valid/ready handshake, as at the
+ports (``ring_in_valid``, ``ring_in_data``, ``ring_in_ready`` in and
+``ring_out_valid``, ``ring_out_data``, ``ring_out_ready`` out). Without stalls
+a packet leaves exactly 8 ``ring_clk`` cycles after it entered, and a packet
+may enter in every cycle.
+
+A node holds one packet in its output register and, while the next node is
+not ready, one more in a second register. Its ready is low only while that
+second register is full or the ring is in reset, so it depends on no input of
+the same cycle. While ``ring_out_ready`` is low, packets back up through the
+ring one node at a time, and none is lost, duplicated or reordered. A node
+that holds an access waiting for a clear (see the cases above) stalls the
+packets behind it in the same way, so a read that follows two clears of its
+register waits for both.
 
 .. list-table:: Ring packet (``ring_in_data``, ``ring_out_data``)
    :header-rows: 1
@@ -378,7 +423,9 @@ Other nodes pass the packet on with only the hop changed. A packet whose hop
 is 8 or more, or whose ack is already set, leaves unchanged but for the hop.
 A read replaces the data with the register's value (zero on an error); a
 write leaves the data as it came. ``ring_out_data`` is meaningless while
-``ring_out_valid`` is low.
+``ring_out_valid`` is low. The manager must hold a packet stable until it
+is taken, and the block holds ``ring_out_valid`` and ``ring_out_data`` stable
+until the manager takes them.
 
 .. list-table:: Ring registers of each slice
    :header-rows: 1
@@ -433,7 +480,11 @@ write leaves the data as it came. ``ring_out_data`` is meaningless while
 
 A write to IDENTITY, or any access to numbers 6 to 15, sets the error bit and
 changes nothing. The counters and flags count commands executed by the bank
-of the slice, whichever engine sent them. A write to ERRORS, READS, WRITES or
+of the slice, whichever engine sent them, and each counts at the bank's
+completion of the command. For example, 100 reads from engine 0 of word
+address 3 (bank 3) add 100 to slice 3's READS and leave slice 0's unchanged,
+and an illegal opcode from engine 0 to that address sets slice 3's ERRORS
+with address 3. A write to ERRORS, READS, WRITES or
 ATOMICS clears that register whatever the data. While the ring has no
 current copy of the core registers (see the reset cases above), an access to
 them sets the error bit and a write clears nothing.
@@ -466,9 +517,8 @@ from the arbiters at the spine centre, within the same cycle.
      - Description
    * - Clocks and resets
      - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
-     - Reset levels from the top's distribution registers: asynchronous
-       assertion, deassertion on a clock edge. Each is registered once more
-       in the slice, with asynchronous clear.
+     - Reset levels from the top's distribution registers, synchronous to
+       their clock. Each is registered once more in the slice.
    * - Identity
      - ``slice_id[2:0]``
      - Tied at the top to the slice number
@@ -502,9 +552,11 @@ from the arbiters at the spine centre, within the same cycle.
      - The top's response register of this slice's engine writes the ROB
        entry at the edge.
    * - Ring
-     - ``ring_in_valid``, ``ring_in_data[42:0]``, ``ring_out_valid``,
-       ``ring_out_data[42:0]``
-     - One register stage on ``ring_clk``
+     - ``ring_in_valid``, ``ring_in_data[42:0]``, ``ring_in_ready``,
+       ``ring_out_valid``, ``ring_out_data[42:0]``, ``ring_out_ready``
+     - One register stage on ``ring_clk``, with a second register that
+       takes a packet while ``ring_out_ready`` is low. ``ring_in_ready``
+       comes from registers only.
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - Chain 0 holds the slice's core flops, chain 1 its ring flops

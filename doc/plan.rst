@@ -139,12 +139,29 @@ Clocks and resets
 
 ``core_clk`` (1.111 ns) clocks everything but the ring. ``ring_clk`` (10 ns)
 clocks the ring nodes and is asynchronous to it. Each reset is synchronized
-once in the top and reaches every slice through one distribution register
-at the top and one in the slice, so all slices leave reset on the same edge.
-These flops clear asynchronously, so a reset asserts at once everywhere, and
-they stay out of the scan chains. The logic uses the distributed level as a
+once in the top, for assertion as well as release, and reaches every slice
+through one distribution register at the top and one in the slice. The
+top's crossbars get two distribution registers, so every flop of a domain
+sees the level change on the same edge, four edges after the reset port.
+None of these flops has an asynchronous clear, so the level is an ordinary
+timed signal, and they stay out of the scan chains. The logic uses it as a
 synchronous reset, because no ASAP7 scan flop has an asynchronous reset, and
-every handshake output at a port is gated by that level.
+every handshake output at a port is gated by it.
+
+An asynchronous clear in these stages would let the level fall at any time
+in the cycle. A synchronous register that the level reaches a little late
+would then take its reset an edge after its neighbours, and a queue pointer
+could land on a word that was already written and write it again. Timing
+analysis cannot relate such a fall to the clock, so the assertion must come
+from a clock edge as well.
+
+The ring is a chain of valid/ready hops with one register stage per node
+and a second register that takes a packet while the next node is stalled.
+A node's ready comes from registers and is low in reset, so no packet
+offered after a reset is lost. A read of a core register that follows a
+clear of the same register waits in its node until the core's copy shows
+the clear, which the core reports by returning its applied clear bits with
+the copy.
 
 Each value has one owner domain. LIMIT lives in the ring domain and is
 copied to the core by a held-data handshake that repeats without end, which

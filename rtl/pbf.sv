@@ -130,8 +130,10 @@ module pbf
   // Ring
   input  logic                  ring_in_valid,
   input  logic [RING_W-1:0]     ring_in_data,
+  output logic                  ring_in_ready,
   output logic                  ring_out_valid,
   output logic [RING_W-1:0]     ring_out_data,
+  input  logic                  ring_out_ready,
 
   // Test
   input  logic                  scan_en,
@@ -318,14 +320,17 @@ module pbf
   // Ring and ring scan links, indexed by position along the ring
   logic [BANKS:0]             ring_valid;
   logic [BANKS:0][RING_W-1:0] ring_data;
+  logic [BANKS:0]             ring_ready;
   logic [BANKS:0]             ring_scan;
 
   assign ring_valid[0] = ring_in_valid;
   assign ring_data[0] = ring_in_data;
+  assign ring_in_ready = ring_ready[0];
   assign ring_scan[0] = scan_in[SCAN_CHAINS-1];
 
   assign ring_out_valid = ring_valid[BANKS];
   assign ring_out_data = ring_data[BANKS];
+  assign ring_ready[BANKS] = ring_out_ready;
   assign scan_out[SCAN_CHAINS-1] = ring_scan[BANKS];
 
   // The top's own chain is stitched in the layout.
@@ -370,8 +375,10 @@ module pbf
       .rob_wr_payload  (rob_wr_payload[s]),
       .ring_in_valid   (ring_valid[POSITION]),
       .ring_in_data    (ring_data[POSITION]),
+      .ring_in_ready   (ring_ready[POSITION]),
       .ring_out_valid  (ring_valid[POSITION+1]),
       .ring_out_data   (ring_data[POSITION+1]),
+      .ring_out_ready  (ring_ready[POSITION+1]),
       .scan_en         (scan_en),
       .test_mode       (test_mode),
       .scan_in         ({ring_scan[POSITION], scan_in[s]}),

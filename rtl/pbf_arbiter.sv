@@ -51,8 +51,8 @@ module pbf_arbiter #(
   end
 
   // Checks
-  onehot_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - WIDTH'(1))) == '0);
-  grant_requested: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == '0);
-  grant_when_enabled: assert property (@(posedge clk) disable iff (!rst_n) (enable && request != '0) |-> grant != '0);
+  onehot_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & (grant - WIDTH'(1))) == '0);
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~request) == '0);
+  grant_when_enabled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enable && request != '0) |-> grant != '0);
 
 endmodule

@@ -318,6 +318,6 @@ module pbf_bank
   end
 
   // Checks
-  no_write_over_lock: assert property (@(posedge clk) disable iff (!rst_n) issue && head.full_write |-> !lock_one && !lock_two);
+  no_write_over_lock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) issue && head.full_write |-> !lock_one && !lock_two);
 
 endmodule

@@ -72,7 +72,7 @@ module pbf_bank_queue #(
   assign head_data = entry_data[read_pointer];
 
   // Checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_W'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count != COUNT_W'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -196,10 +196,10 @@ module pbf_ingress
   assign granted_ready = (granted_count < 2'(FIFO_DEPTH)) & outstanding_room;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> fifo_count < 2'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> outstanding < COUNT_W'(ROB_DEPTH));
-  ready_with_grant: assert property (@(posedge clk) disable iff (!rst_n) src_ready |-> src_valid);
-  select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (src_bank_select & (src_bank_select - BANKS'(1))) == '0);
-  select_valid: assert property (@(posedge clk) disable iff (!rst_n) src_valid == (src_bank_select != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> fifo_count < 2'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) allocate |-> outstanding < COUNT_W'(ROB_DEPTH));
+  ready_with_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) src_ready |-> src_valid);
+  select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (src_bank_select & (src_bank_select - BANKS'(1))) == '0);
+  select_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) src_valid == (src_bank_select != '0));
 
 endmodule

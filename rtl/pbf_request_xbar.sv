@@ -99,9 +99,9 @@ module pbf_request_xbar
     end
 
     // Credit checks
-    credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(BANK_QUEUE_DEPTH));
-    credit_return: assert property (@(posedge clk) disable iff (!rst_n) !(bank_credit[b] && credits == CREDIT_W'(BANK_QUEUE_DEPTH)));
-    credit_flag: assert property (@(posedge clk) disable iff (!rst_n) credit_available == (credits != '0));
+    credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_W'(BANK_QUEUE_DEPTH));
+    credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_credit[b] && credits == CREDIT_W'(BANK_QUEUE_DEPTH)));
+    credit_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_available == (credits != '0));
   end
 
   // Grants back to the sources
@@ -120,9 +120,9 @@ module pbf_request_xbar
       assign granted_by[b] = grant[b][s];
     end
 
-    single_grant: assert property (@(posedge clk) disable iff (!rst_n) (granted_by & (granted_by - BANKS'(1))) == '0);
-    select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (src_bank_select[s] & (src_bank_select[s] - BANKS'(1))) == '0);
-    select_valid: assert property (@(posedge clk) disable iff (!rst_n) src_valid[s] == (src_bank_select[s] != '0));
+    single_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (granted_by & (granted_by - BANKS'(1))) == '0);
+    select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (src_bank_select[s] & (src_bank_select[s] - BANKS'(1))) == '0);
+    select_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) src_valid[s] == (src_bank_select[s] != '0));
   end
 
 endmodule

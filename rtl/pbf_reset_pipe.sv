@@ -1,4 +1,4 @@
-// Reset distribution stage: asserts at once, releases one edge later
+// Reset distribution stage, one edge in both directions
 module pbf_reset_pipe (
   input  logic clk,
   input  logic rst_n,
@@ -8,16 +8,11 @@ module pbf_reset_pipe (
 
   logic stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= 1'b0;
-    end else begin
-      stage <= rst_n;
-    end
+  always_ff @(posedge clk) begin
+    stage <= rst_n;
   end
 
-  // Scan capture must not be reset from the pin, so test mode holds the
-  // distributed level inactive. The raw reset then reaches only clear pins.
+  // Scan capture must not be reset from the pin
   assign rst_n_out = stage | test_mode;
 
 endmodule

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, deassertion on the second edge
+// Reset synchronizer for assertion and release, without asynchronous clear
 module pbf_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -9,18 +9,14 @@ module pbf_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The reset port is sampled like any asynchronous input, so the level that
+  // leaves here changes only at a clock edge, in both directions.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
-  // Scan capture must not be reset from the pin, so test mode holds the
-  // distributed level inactive. The raw reset then reaches only clear pins.
+  // Scan capture must not be reset from the pin
   assign rst_n_out = stage2 | test_mode;
 
 endmodule

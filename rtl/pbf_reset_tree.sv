@@ -1,7 +1,8 @@
-// Reset roots: one synchronizer per domain, then one distribution register
-// per destination so that every slice and the top's crossbars see the same
-// depth. All of these flops clear asynchronously, so a reset asserts at once
-// everywhere, and test_mode holds them inactive.
+// Reset roots: one synchronizer per domain, then one distribution register per
+// slice, which registers the level once more, and two for the top's crossbars,
+// so that every flop of a domain sees its reset level change on the same edge.
+// None of these flops has an asynchronous clear, so assertion is timed like
+// release, and test_mode holds the levels inactive.
 module pbf_reset_tree
   import pbf_pkg::*;
 (
@@ -51,9 +52,19 @@ module pbf_reset_tree
   end
 
   // Distribution to the crossbars
+  logic top_staged_n;
+
   pbf_reset_pipe u_top_pipe (
     .clk      (core_clk),
     .rst_n    (core_synced_n),
+    .test_mode(test_mode),
+    .rst_n_out(top_staged_n)
+  );
+
+  // Matches the slices' own stage
+  pbf_reset_pipe u_top_pipe_second (
+    .clk      (core_clk),
+    .rst_n    (top_staged_n),
     .test_mode(test_mode),
     .rst_n_out(top_core_rst_n)
   );

@@ -177,12 +177,12 @@ module pbf_response_queue
   end
 
   // Checks
-  reserve_with_space: assert property (@(posedge clk) disable iff (!rst_n) reserve |-> space);
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  push_reserved: assert property (@(posedge clk) disable iff (!rst_n) push |-> !store_count[STORE_DEPTH-1]);
-  reserved_code: assert property (@(posedge clk) disable iff (!rst_n) (reserved & (reserved + DEPTH'(1))) == '0);
-  store_code: assert property (@(posedge clk) disable iff (!rst_n) (store_count & (store_count + STORE_DEPTH'(1))) == '0);
-  head_first: assert property (@(posedge clk) disable iff (!rst_n) !head_valid |-> store_empty);
-  select_valid: assert property (@(posedge clk) disable iff (!rst_n) head_valid == (head_engine_select != '0));
+  reserve_with_space: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserve |-> space);
+  pop_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  push_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !store_count[STORE_DEPTH-1]);
+  reserved_code: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (reserved & (reserved + DEPTH'(1))) == '0);
+  store_code: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (store_count & (store_count + STORE_DEPTH'(1))) == '0);
+  head_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !head_valid |-> store_empty);
+  select_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_valid == (head_engine_select != '0));
 
 endmodule

@@ -81,9 +81,9 @@ module pbf_response_xbar
       assign popped_by[e] = grant[e][b];
     end
 
-    single_pop: assert property (@(posedge clk) disable iff (!rst_n) (popped_by & (popped_by - ENGINES'(1))) == '0);
-    select_onehot: assert property (@(posedge clk) disable iff (!rst_n) (bank_rsp_engine_select[b] & (bank_rsp_engine_select[b] - ENGINES'(1))) == '0);
-    select_valid: assert property (@(posedge clk) disable iff (!rst_n) bank_rsp_valid[b] == (bank_rsp_engine_select[b] != '0));
+    single_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (popped_by & (popped_by - ENGINES'(1))) == '0);
+    select_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bank_rsp_engine_select[b] & (bank_rsp_engine_select[b] - ENGINES'(1))) == '0);
+    select_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_rsp_valid[b] == (bank_rsp_engine_select[b] != '0));
   end
 
 endmodule

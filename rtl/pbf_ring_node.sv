@@ -1,8 +1,12 @@
 // Ring node of a slice: one register stage on ring_clk that serves a packet
-// arriving with hop 0 and ack 0 and decrements the hop of every packet. LIMIT
-// lives here, and the core registers are read from the copy that the core sends
-// over. A clear sets that register's request bit to the opposite of the bit last
-// sent, and the core clears where a captured bit differs from its own.
+// arriving with hop 0 and ack 0 and decrements the hop of every packet. A
+// second register takes the packet that arrives while the next node is not
+// ready, and the node's own ready is low only while that register is full, so
+// ready comes from registers. LIMIT lives here, and the core registers are read
+// from the copy that the core sends over. A clear sets that register's request
+// bit to the opposite of the bit last sent, and the core clears where a
+// captured bit differs from its own. An access to a core register waits in
+// the node until the copy shows every clear of that register.
 module pbf_ring_node
   import pbf_pkg::*;
 #(
@@ -15,8 +19,10 @@ module pbf_ring_node
   // Ring
   input  logic                   ring_in_valid,
   input  logic [RING_W-1:0]      ring_in_data,
+  output logic                   ring_in_ready,
   output logic                   ring_out_valid,
   output logic [RING_W-1:0]      ring_out_data,
+  input  logic                   ring_out_ready,
 
   // Copy of the core registers
   input  logic                   core_busy,
@@ -26,6 +32,7 @@ module pbf_ring_node
   input  logic [31:0]            core_reads,
   input  logic [31:0]            core_writes,
   input  logic [31:0]            core_atomics,
+  input  logic [3:0]             core_clear_applied,
 
   // To the core, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
   output logic [ROB_INDEX_W:0]   limit_next,
@@ -40,6 +47,12 @@ module pbf_ring_node
 
   ring_packet_t packet_in;
   ring_packet_t packet_out;
+  logic head_valid;
+  logic out_free;
+  logic move;
+  logic stale;
+  logic skid_valid;
+  logic [RING_W-1:0] skid_data;
   logic access;
   logic limit_in_range;
   logic core_register;
@@ -56,8 +69,28 @@ module pbf_ring_node
   logic copy_valid;
   logic out_valid;
 
-  assign packet_in = ring_in_data;
-  assign access = ring_in_valid & (packet_in.hop == '0) & ~packet_in.ack;
+  // Input and skid register
+  assign ring_in_ready = ~skid_valid & rst_n;
+  assign head_valid = skid_valid | ring_in_valid & ring_in_ready;
+  assign packet_in = skid_valid ? skid_data : ring_in_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~move;
+    end else begin
+      skid_valid <= ring_in_valid & ring_in_ready & ~move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= ring_in_data;
+    end
+  end
+
+  assign access = head_valid & (packet_in.hop == '0) & ~packet_in.ack;
   assign limit_in_range = (packet_in.data >= 32'd1) & (packet_in.data <= 32'(ROB_DEPTH));
 
   // The core registers answer only with a fresh copy, outside a core reset
@@ -98,6 +131,17 @@ module pbf_ring_node
     endcase
   end
 
+  // A read must not return a copy taken before the core applied a clear of
+  // that register, and a second clear waits for the first, because a request
+  // bit flipped twice would match an old copy again. Outside a core reset the
+  // copy catches up within a few ring cycles, as both handshakes repeat.
+  assign stale = access & core_register & ~core_unavailable &
+                 (core_clear_applied[core_index] != clear_request[core_index]);
+
+  // Output register
+  assign out_free = ~out_valid | ring_out_ready;
+  assign move = head_valid & out_free & ~stale;
+
   // Outgoing packet
   always_comb begin
     packet_out = packet_in;
@@ -114,22 +158,24 @@ module pbf_ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else begin
-      out_valid <= ring_in_valid;
+    end else if (out_free) begin
+      out_valid <= move;
     end
   end
 
   always_ff @(posedge clk) begin
-    ring_out_data <= packet_out;
+    if (move) begin
+      ring_out_data <= packet_out;
+    end
   end
 
-  // The reset level gates valid for the first edge of a reset
+  // The reset level gates valid on the edge at which it asserts
   assign ring_out_valid = out_valid & rst_n;
 
   // LIMIT
   always_comb begin
     limit_next = limit;
-    if (access && packet_in.write && packet_in.address == REG_LIMIT && limit_in_range) begin
+    if (move && access && packet_in.write && packet_in.address == REG_LIMIT && limit_in_range) begin
       limit_next = packet_in.data[LIMIT_W-1:0];
     end
   end
@@ -148,7 +194,7 @@ module pbf_ring_node
   // makes all writes before the next load one clear.
   assign core_register = (packet_in.address >= REG_ERRORS) & (packet_in.address <= REG_ATOMICS);
   assign core_index = 2'(packet_in.address - REG_ERRORS);
-  assign clear_write = access & packet_in.write & core_register & ~core_unavailable;
+  assign clear_write = move & access & packet_in.write & core_register & ~core_unavailable;
 
   always_comb begin
     clear_next = clear_request;
@@ -189,6 +235,7 @@ module pbf_ring_node
     end
   end
 
-  pending_needs_alignment: assert property (@(posedge clk) disable iff (!rst_n) clear_request != clear_sent |-> aligned);
+  pending_needs_alignment: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clear_request != clear_sent |-> aligned);
+  held_while_stalled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_out_valid && !ring_out_ready |=> ring_out_valid && $stable(ring_out_data));
 
 endmodule

@@ -153,8 +153,8 @@ module pbf_rob
   assign response_taken = eng_rsp_valid & eng_rsp_ready;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) rob_wr_valid |-> {1'b0, write.rob_index} < (ROB_INDEX_W + 1)'(ROB_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) rob_wr_valid |-> !filled[write.rob_index[POINTER_W-1:0]]);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(head));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rob_wr_valid |-> {1'b0, write.rob_index} < (ROB_INDEX_W + 1)'(ROB_DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rob_wr_valid |-> !filled[write.rob_index[POINTER_W-1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(head));
 
 endmodule

@@ -53,8 +53,10 @@ module pbf_slice
   // Ring
   input  logic                     ring_in_valid,
   input  logic [RING_W-1:0]        ring_in_data,
+  output logic                     ring_in_ready,
   output logic                     ring_out_valid,
   output logic [RING_W-1:0]        ring_out_data,
+  input  logic                     ring_out_ready,
 
   // Test
   input  logic                     scan_en,
@@ -66,7 +68,7 @@ module pbf_slice
 
   localparam int unsigned LIMIT_W = ROB_INDEX_W + 1;
   localparam int unsigned CONTROL_W = 2 + 4 + LIMIT_W;
-  localparam int unsigned STATUS_COPY_W = 2 + ADDR_W + 3 * 32;
+  localparam int unsigned STATUS_COPY_W = 4 + 2 + ADDR_W + 3 * 32;
 
   logic core_reset_n;
   logic ring_reset_n;
@@ -97,6 +99,7 @@ module pbf_slice
   logic [31:0] reads;
   logic [31:0] writes;
   logic [31:0] atomics;
+  logic [3:0] clear_applied;
   logic [STATUS_COPY_W-1:0] status_core;
   logic [STATUS_COPY_W-1:0] status_ring;
   logic [1:0] ring_error_flags;
@@ -104,6 +107,7 @@ module pbf_slice
   logic [31:0] ring_reads;
   logic [31:0] ring_writes;
   logic [31:0] ring_atomics;
+  logic [3:0] ring_clear_applied;
 
   // Resets
   pbf_reset_pipe u_core_reset (
@@ -200,7 +204,8 @@ module pbf_slice
     .error_address(error_address),
     .reads        (reads),
     .writes       (writes),
-    .atomics      (atomics)
+    .atomics      (atomics),
+    .clear_applied(clear_applied)
   );
 
   // LIMIT and clear requests, ring to core
@@ -223,7 +228,7 @@ module pbf_slice
   assign {core_busy_seen, core_clear_aligned, core_clear_request, core_limit} = control_core;
 
   // Counters and flags, core to ring
-  assign status_core = {error_flags, error_address, reads, writes, atomics};
+  assign status_core = {clear_applied, error_flags, error_address, reads, writes, atomics};
 
   pbf_handshake #(
     .WIDTH(STATUS_COPY_W)
@@ -239,7 +244,7 @@ module pbf_slice
     .dst_update(status_update)
   );
 
-  assign {ring_error_flags, ring_error_address, ring_reads, ring_writes, ring_atomics} = status_ring;
+  assign {ring_clear_applied, ring_error_flags, ring_error_address, ring_reads, ring_writes, ring_atomics} = status_ring;
 
   pbf_sync u_core_busy_sync (
     .clk(ring_clk),
@@ -256,8 +261,10 @@ module pbf_slice
     .slice_id          (slice_id),
     .ring_in_valid     (ring_in_valid),
     .ring_in_data      (ring_in_data),
+    .ring_in_ready     (ring_in_ready),
     .ring_out_valid    (ring_out_valid),
     .ring_out_data     (ring_out_data),
+    .ring_out_ready    (ring_out_ready),
     .core_busy         (core_busy),
     .copy_update       (status_update),
     .core_error_flags  (ring_error_flags),
@@ -265,6 +272,7 @@ module pbf_slice
     .core_reads        (ring_reads),
     .core_writes       (ring_writes),
     .core_atomics      (ring_atomics),
+    .core_clear_applied(ring_clear_applied),
     .limit_next        (ring_limit_next),
     .clear_next        (ring_clear_next),
     .clear_aligned     (ring_clear_aligned),

@@ -31,10 +31,10 @@ module pbf_slice_counters
   output logic [ADDR_W-1:0]   error_address,
   output logic [31:0]         reads,
   output logic [31:0]         writes,
-  output logic [31:0]         atomics
+  output logic [31:0]         atomics,
+  output logic [3:0]          clear_applied
 );
 
-  logic [3:0] clear_applied;
   logic adopting;
   logic [3:0] clear_mask;
   logic clear_errors;

@@ -72,6 +72,6 @@ module pbf_sram_array
 
   // Checks
   no_write_in_reset: assert property (@(posedge clk) !rst_n |-> chip_enable == '0 && write_enable == '0);
-  one_access: assert property (@(posedge clk) !(access_valid && writeback_valid));
+  one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access_valid && writeback_valid));
 
 endmodule

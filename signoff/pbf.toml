@@ -32,20 +32,12 @@ lib = { slow = "build/pbf_slice/pbf_slice_ss.lib", typical = "build/pbf_slice/pb
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Reset roots. Each reset's assertion passes, by design, the clear pins of its
-# synchronizer and distribution stages to the logic, the clock gates and the
-# SRAM enables, so the structural reset scheme does not apply.
+# Reset ports, each sampled for assertion and release by a two-flop
+# synchronizer without clear in u_reset_tree
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "assert at once through the clearing synchronizer and distribution stages, so that no port accepts a transfer in reset; release passes the two-stage synchronizer in u_reset_tree"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the distributed resets inactive; the reset ports then reach only the clear pins of the unscanned synchronizer and distribution stages"
+reason = "asynchronous reset ports, synchronized for both edges by pbf_reset_sync; the distribution stages after it are ordinary timed registers"
 
 [[inserted]]
 hold = { scan_en = 0 }

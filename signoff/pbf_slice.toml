@@ -16,7 +16,7 @@ gds = ["build/tech/asap7/gds/asap7sc7p5t_28_R_220121a.gds", "build/tech/asap7/gd
 [[timing.port]]
 name = ["src_bank_select*", "bank_rsp_engine_select*"]
 modes = ["func"]
-output_ns = [0.0, 0.978]
+output_ns = [0.0, 0.963]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -30,7 +30,7 @@ load_ff = 10
 [[timing.port]]
 name = ["src_ready", "bank_rsp_pop"]
 modes = ["func"]
-input_ns = [0.0, 0.958]
+input_ns = [0.0, 0.873]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -51,7 +51,7 @@ load_ff = 10
 [[timing.port]]
 name = ["eng_*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
