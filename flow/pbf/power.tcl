@@ -12,49 +12,32 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine rails and mesh
+# The M8 straps are narrow and dense. A via stack from M8 to a slice's M5
+# strap leaves an M6 patch as tall as the M8 strap, and M6 may be at most
+# 0.64 um tall. The slices' thin M5 straps then carry their current at most
+# 2.16 um to a stack: with M8 every 21.6 um they alone dropped 35 mV. Straps
+# every 2.16 um left no room for the wires into the slices' pins. The M9
+# straps stand close enough that a bump's pad covers three of its rail.
 # Vias between M8 and M9 go at a 0.114 um cut pitch, since the default array
 # breaks the kit's spacing on those cuts.
+set block [ord::get_db_block]
+set die_height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+set mesh8_straps [expr {int(floor(($die_height - $edge_margin_y - $mesh8_offset - $mesh8_pitch / 2 - $mesh8_width) / $mesh8_pitch)) + 1}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing $rail_strap_spacing \
   -pitch $rail_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh8_width -spacing [expr {$mesh8_pitch / 2 - $mesh8_width}] \
+  -pitch $mesh8_pitch -offset $mesh8_offset -number_of_straps $mesh8_straps
+add_pdn_stripe -grid core -layer M9 -width $mesh9_width -spacing $mesh9_spacing \
+  -pitch $mesh9_pitch -offset $mesh9_offset
 
-# Port rows: a thin M8 pair along each edge, which the M9 straps reach
-set block [ord::get_db_block]
-set die_height [expr {double([[$block getDieArea] dy]) / [$block getDbUnitsPerMicron]}]
+# Port rows: a thin M8 pair along each edge, below the mesh, which the M9
+# straps reach
 set port_strap_pitch [expr {$die_height - 2 * $port_strap_offset - 2 * $port_strap_width - $port_strap_spacing}]
 add_pdn_stripe -grid core -layer M8 -width $port_strap_width -spacing $port_strap_spacing \
   -pitch $port_strap_pitch -offset $port_strap_offset -number_of_straps 2
-
-# Spine: M8 pairs halfway between those of the mesh. The spine's cells draw
-# their current through thin M5 straps, and with the mesh alone the crossbar
-# at its centre read 2.5% of drop.
-set dbu [$block getDbUnitsPerMicron]
-set spine_y0 0.0
-set spine_y1 $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_cell} {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      set spine_y1 [expr {min($spine_y1, double([$box yMin]) / $dbu)}]
-    } else {
-      set spine_y0 [expr {max($spine_y0, double([$box yMax]) / $dbu)}]
-    }
-  }
-}
-set pair_height [expr {2 * $mesh_width + $mesh_spacing}]
-set spine_offset [expr {$mesh_pitch / 4 + $mesh_pitch / 2}]
-while {$spine_offset - $mesh_width / 2 < $spine_y0} {
-  set spine_offset [expr {$spine_offset + $mesh_pitch}]
-}
-set spine_pairs [expr {int(floor(($spine_y1 - $spine_offset + $mesh_width / 2 - $pair_height) / $mesh_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $spine_offset -number_of_straps $spine_pairs
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -30,9 +30,13 @@ set port_strap_offset 0.4
 set rail_strap_width 0.12
 set rail_strap_spacing 0.072
 set rail_strap_pitch 2.16
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch 21.6
+set mesh8_width 0.544
+set mesh8_pitch 4.32
+set mesh8_offset 3.24
+set mesh9_width 1.6
+set mesh9_spacing 1.1
+set mesh9_pitch 5.4
+set mesh9_offset 6.3
 
 # Pins
 set pin_hor_layers {M4 M6}
