@@ -106,8 +106,8 @@ and M5 (north and south edges). Signals route on M2 to M5.
 Power
 ~~~~~
 
-Rails on M1 and M2 follow the rows. M5 straps (0.216 um wide, a VDD and VSS
-pair every 4.32 um) cross the whole core, the SRAMs included, and are the
+Rails on M1 and M2 follow the rows. M5 straps (0.12 um wide, a VDD and VSS
+pair every 2.16 um) cross the whole core, the SRAMs included, and are the
 slice's supply pins, which the top reaches from M8 through via stacks. The
 SRAMs' own M4 supply pins join the M5 straps above them.
 
@@ -185,8 +185,8 @@ south in 1.6 um straps, one of each rail every 5.4 um. M8 runs east to west
 in 0.544 um straps, one of each rail every 4.32 um, and joins M9 at every
 crossing. Via stacks join M8 to the slices' M5 straps wherever they cross,
 and to M5 straps at a 2.16 um pitch over the spine, which feed the spine's
-M1 and M2 rails. The slices' M5 straps are 0.216 um wide, one of each rail
-every 4.32 um.
+M1 and M2 rails. The slices' M5 straps are 0.12 um wide, one of each rail
+every 2.16 um.
 
 The M8 straps are narrow because a stack leaves an M6 patch as tall as the
 M8 strap, and the kit allows M6 at most 0.64 um tall (rule M6.W.2). The
@@ -194,10 +194,13 @@ first routed top had 1.6 um M8 straps every 21.6 um and broke that rule at
 every stack. It also read 8.5% of drop once the slices drew their own
 measured power: each slice draws about 42 mW through 0.12 um M5 straps that
 met M8 only every 21.6 um, and that stretch of M5 alone took 35 mV. Denser
-M8 cuts it to at most 2.16 um, and the wider M5 strap takes two columns of
-cuts in every stack. M8 straps every 2.16 um were tried as well and left no
-room for the top's wires into the slices' pins (286 routing violations at
-the slices' spine edges).
+M8 cuts it to at most 2.16 um, and twice as many slice straps halve the
+current of each stack. M8 straps every 2.16 um were tried as well and left
+no room for the top's wires into the slices' pins (286 routing violations
+at the slices' spine edges). Slice straps 0.216 um wide were tried too: the
+via that joins such a strap to an SRAM's M4 supply pin covers the pin's
+whole height (0.096 um, an even multiple of M4's minimum width), which rule
+M4.W.3 forbids, and the top's DRC found 6,687 such markers.
 
 The analysis feeds each rail at a bump every 43.2 um in both directions,
 the VSS bumps between those of VDD. A bump's 16 um pad covers three M9

@@ -20,9 +20,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power
-set strap_width 0.216
+set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 4.32
+set strap_pitch 2.16
 set strap_offset 1.0
 
 # Pins
