@@ -65,7 +65,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        cells for what remains.
      - Slice hold at FF after the clock tree, with the count of hold
        buffers on SRAM inputs, recorded in ``runs/``.
-     - passes: SRAM clock pins on their own branch lead the launching registers by 48 ps at SS and 31 ps at FF; 0 hold cells on the 643 cells into SRAM inputs, worst SRAM hold +62 ps (``runs/route_slice_1.rst``)
+     - passes: SRAM clock pins on their own branch lead the launching registers by 48 ps at SS and 31 ps at FF; 0 hold cells on the 643 cells into SRAM inputs, worst SRAM hold +62 ps (``runs/route_slice_1.rst``); at the freeze layout 43.1 ps at SS and 27.9 ps at FF, with none of 391 hold cells on the way into the SRAMs (``runs/route_slice_4.rst``)
    * - R5
      - serious
      - One band of eight 16.72 um macros takes 134 um of a 140 um slice,
@@ -120,7 +120,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
      - The spare cycle is latency margin only; any added stage comes with a
        skid buffer and a deeper bank queue.
      - Placed timing of the crossbar handshake paths, recorded in ``runs/``.
-     - partly: routed top +41 ps (request) and +73 ps (response) after the tree (``runs/route_top_2.rst``), flat +17.6 ps at SS (``runs/flat_timing_1.rst``); the slice's own run misses its grant budget by 78 ps (``signoff/pending``)
+     - passes: with the budget split from the routed loop (``doc/constraints.rst``), the slice signs off with setup +9.2 ps at SS (``runs/route_slice_4.rst``, fa3cebc) and the top meets the loop through the slice's view (``runs/route_top_3.rst``); flat timing of both levels in ``runs/flat_timing_3.rst``
    * - R10
      - minor
      - The ceiling ``cells`` in the specification is twice each level's

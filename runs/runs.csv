@@ -38,3 +38,7 @@ eco,pbf_slice,8172ff5-dirty,-82,-2966,6,0,0,8177,13206,delay cells off the faili
 signoff,pbf_slice,8172ff5-dirty,-78,-2544,4,,0,8101,13198,fifth whole run; 26 checks pass; slack open on the handshake loop (ss; tt; select outputs) and record open; IR 0.26%; SRAM clock 48 ps ahead
 flat,pbf,7f31bd2,14,,,,,,,flat timing of both routed levels at SS; core_clk paths only; slice crossings not yet excepted per instance
 flat,pbf,7505144-dirty,14,0,4,,,,,flat timing at SS and FF with the slices' crossing exceptions in every instance; every path group meets; see runs/flat_timing_2.rst
+signoff,pbf_slice,20e3203,3,0,9,,0,8085,12636,first whole run at the freeze RTL with 0.216 um supply straps; SIGNOFF PASS 27 checks; straps changed after the top's DRC
+signoff,pbf_slice,fa3cebc,9,0,11,,0,8084,12593,whole run at the freeze RTL; SIGNOFF PASS 27 checks; IR 0.18%; SRAM clock 43 ps ahead; see runs/route_slice_4.rst
+signoff,pbf,fa3cebc,39,0,14,,0,3214,28491,whole run; SIGNOFF PASS 29 checks; IR 1.40% with the slices' own power; area is the top's own cells; see runs/route_top_3.rst
+flat,pbf,fa3cebc,54,0,11,,,,,flat timing of both signed-off levels at SS and FF; see runs/flat_timing_3.rst
