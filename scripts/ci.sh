@@ -28,7 +28,7 @@ step() {
 mkdir -p build/ci
 
 # Libraries without SLVT
-step tech make tech
+step tech make tech tech-test
 
 # Testbench on the RTL, coverage and mutants
 step function signoff run signoff/pbf.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
