@@ -231,9 +231,10 @@ register of the top. The remaining budgets follow from that.
      - 555 ps
      - The top's default budget
 
-The reset inputs also reach the handshake outputs: ``eng_req_ready`` and
-``eng_rsp_valid`` are gated by the slice's reset level, whose register clears
-asynchronously. That path has 1111 - 33 - 300 - 550 = 228 ps inside the slice.
+The reset inputs carry the top's distributed levels, and each enters only
+the slice's own reset register (``pbf_reset_pipe``), a plain flop. Its
+output gates ``eng_req_ready`` and ``eng_rsp_valid`` from the edge at which
+the level asserts, as an ordinary path inside the slice.
 
 In ``shift`` every slice port has 4000 ps, as at the top.
 

@@ -65,21 +65,24 @@ rounds the width up to a whole site (0.054 um), with 0.54 um between core
 and die on every side. The width is held at 112 um at least, which leaves the
 ROB column 25 um beside the SRAM block.
 
-=============================== ============= =============== ================
-Figure                          Plan estimate First synthesis ``ROB_DEPTH`` 32
-=============================== ============= =============== ================
+=============================== ============= =============== ================ ================
+Figure                          Plan estimate First synthesis ``ROB_DEPTH`` 32 RTL freeze
+=============================== ============= =============== ================ ================
 cell area after scan (um2)      2,900         1,659           2,257
-SRAM area (um2)                 5,618         5,618           5,618
-core (um)                       140 x 115.6   118.85 x 115.56 128.63 x 115.56
-die (um)                        141 x 116.6   119.93 x 116.64 129.71 x 116.64
+SRAM area (um2)                 5,618         5,618           5,618            5,618
+core (um)                       140 x 115.6   118.85 x 115.56 128.63 x 115.56  128.47 x 115.56
+die (um)                        141 x 116.6   119.93 x 116.64 129.71 x 116.64  129.55 x 116.64
 ROB column width (um)           53            32              42
-=============================== ============= =============== ================
+=============================== ============= =============== ================ ================
 
 The first synthesis gave about 7,800 cells (``ROB_DEPTH`` 16) where the plan
 expected 21,000, so the slice came out 21 um narrower than planned.
 ``ROB_DEPTH`` is now 32, the depth nearest the estimate, and the slice is
-9,800 cells; its die is 129.71 x 116.64 um (run ``runs/place_5.rst``). The
-core is sized afresh from each netlist until RTL freeze.
+9,800 cells; its die was 129.71 x 116.64 um (run ``runs/place_5.rst``). The
+core was sized afresh from each netlist until RTL freeze. The frozen
+netlist gave a core of 128.47 x 115.56 um and a die of 129.55 x 116.64 um
+(``runs/route_slice_4.rst``), which the specification's limits now hold
+within 1%.
 
 Pins
 ~~~~
@@ -120,7 +123,7 @@ Outline
 ================================= ============= ===========================
 Item                              Size (um)     Reason
 ================================= ============= ===========================
-slice                             129.71 x      from the slice's abstract
+slice                             129.55 x      from the slice's abstract
                                   116.64
 gap between slices in a row       5.4           ring and scan wires only,
                                                 no cells
@@ -128,7 +131,7 @@ west and east margin              5.4           no rows
 north and south margin            2.16          engine pins straight over
                                                 the slice pins
 spine height                      60.48         see below
-die                               545.83 x      four slices, three gaps
+die                               545.18 x      four slices, three gaps
                                   298.08        and two margins
 ================================= ============= ===========================
 
@@ -238,8 +241,8 @@ top   9            ring_clk   the top's ring flops (none at present), then
                               chain 1 of slices 0, 1, 2, 3, 7, 6, 5, 4
 ===== ============ ========== ===========================================
 
-The reset synchronizer and distribution flops clear asynchronously, have no
-scan twin and stay out of every chain.
+The reset synchronizer and distribution flops stay out of every chain, so
+that shifting never disturbs the reset levels.
 
 Floorplan check
 ---------------

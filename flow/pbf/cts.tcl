@@ -18,17 +18,6 @@ estimate_parasitics -placement
 # ports under case analysis (scan_en, test_mode), whose nets already start
 # with a buffer tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-
-# In shift the reset ports are timed as ordinary inputs, and the removal
-# check at the synchronizers' clear pins missed by 16 ps. The functional
-# constraints that the repairs read keep no hold check on the resets, so a
-# delay cell goes in front of those pins here.
-foreach reset {core_rst_n ring_rst_n} sync {u_core_sync u_ring_sync} {
-  set cell [insert_buffer -buffer_cell $reset_delay_cell \
-    -load_pins [get_pins u_reset_tree.$sync.stage*/RESETN] \
-    -buffer_name ${reset}_delay -net_name ${reset}_delayed]
-  set_dont_touch $cell
-}
 detailed_placement
 
 # The builder reads each slice's insertion delay from its view

@@ -57,7 +57,10 @@ def main():
     out.dbu = layout.dbu
     out_top = out.create_cell(top.name)
     out_top.copy_tree(top)
-    out.write(args.out)
+    # No date stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    out.write(args.out, options)
     print(f"{args.out}: {out.cells()} cells, top {top.name}")
 
 

@@ -60,8 +60,8 @@ foreach inst [$block getInsts] {
   set_io_pin_constraint -pin_names [ports "eng${engine}_*"] -region "$edge:[expr {$x0 - 1}]-[expr {$x1 + 1}]"
 }
 
-# Scan ports go to the side edge nearer the slice pin that they meet, so
-# that chains 4 to 7, whose slices are turned, enter from the east.
+# Scan ports go to the side edge nearer the slice pin that they meet, so a
+# chain's ports can sit on either edge.
 set die_middle [expr {double([[$block getDieArea] xMax]) / $dbu / 2}]
 set scan_west {}
 set scan_east {}

@@ -49,8 +49,8 @@ set scan_chains {
   {scan_in[8] scan_out[8] core_clk}
   {scan_in[9] scan_out[9] ring_clk}
 }
-# Reset synchronizers and distribution flops (pbf_reset_tree) clear
-# asynchronously and stay out of the chains.
+# Reset synchronizers and distribution flops (pbf_reset_tree) stay out of
+# the chains, so that shifting leaves the reset levels alone.
 set scan_exclude {u_reset_tree.*}
 set scan_column 20.0
 
@@ -67,7 +67,6 @@ set clock_max_skew 15
 set clock_buffer_distance 60
 set slew_margin 15
 set hold_margin 12
-set reset_delay_cell HB4xp67_ASAP7_75t_R
 
 # Routing
 set clock_route_layers M4-M7

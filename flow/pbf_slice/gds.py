@@ -58,5 +58,8 @@ for info in list(layout.layer_infos()):
                 top.shapes(drawn).insert(shape)
                 copied += 1
 
-layout.write(gds)
+# No date stamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("wrote %s: %d cells, %d pin shapes copied to drawn metal" % (gds, len(design_cells), copied))

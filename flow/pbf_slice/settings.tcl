@@ -36,8 +36,8 @@ set scan_chains {
   {scan_in[0] scan_out[0] core_clk}
   {scan_in[1] scan_out[1] ring_clk}
 }
-# Reset distribution flops (pbf_reset_pipe) clear asynchronously and stay
-# out of the chains; the flat netlist names them by instance only.
+# Reset distribution flops (pbf_reset_pipe) stay out of the chains; the flat
+# netlist names them by instance only.
 set scan_exclude {u_core_reset.* u_ring_reset.*}
 set scan_column 10.0
 
