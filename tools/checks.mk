@@ -134,10 +134,19 @@ VT_MIX_PLACED = $(if $(filter yes,$(VT_MIX_LAYOUT)),$(if $(wildcard $(SLICE_BUIL
 VT_MIX_FINAL = $(SLICE_BUILD)/4_2_scan.v $(SLICE_BUILD)/6_final.v $(TOP_BUILD)/6_final.v \
   $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
 
+# With both levels' final netlists and GDS present, the mix by threshold is
+# also written to $(VT_MIX_REPORT), which is committed
+VT_MIX_REPORT ?= runs/vt_mix.rst
+VT_MIX_REPORT_INPUTS = $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.gds
+VT_MIX_REPORT_ARGS = $(if $(VT_MIX_REPORT),$(if $(filter $(words $(VT_MIX_REPORT_INPUTS)),$(words $(wildcard $(VT_MIX_REPORT_INPUTS)))), \
+  --report $(VT_MIX_REPORT) --final pbf_slice=$(SLICE_BUILD)/6_final.v --final pbf_slice=$(SLICE_BUILD)/6_final.gds \
+  --final pbf=$(TOP_BUILD)/6_final.v --final pbf=$(TOP_BUILD)/6_final.gds \
+  --lef $(TECH_DIR)/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(TECH_DIR)/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef))
+
 vt-mix: $(if $(filter $(SLICE_PLACED_NETLIST),$(VT_MIX_PLACED)),check-netlist-slice) \
   $(if $(filter $(TOP_PLACED_NETLIST),$(VT_MIX_PLACED)),check-netlist-top)
 	$(CHECK_PYTHON) scripts/vt_mix.py $(addprefix --netlist ,$(VT_MIX_NETLISTS) $(VT_MIX_PLACED)) \
-	  $(addprefix --if-present ,$(VT_MIX_FINAL))
+	  $(addprefix --if-present ,$(VT_MIX_FINAL)) $(VT_MIX_REPORT_ARGS)
 
 # The check must fail on a netlist and on a GDS that hold an SLVT cell
 vt-mix-test:
@@ -186,49 +195,56 @@ floorplan-figures-test-top:
 	else cat $(CHECKS_DIR)/figures_test/top.log; exit 1; fi
 
 # Flat timing of the hierarchy with laypnr: each level's netlist and
-# parasitics from its own sign-off run, at SS and at FF, one corner a session.
-# Each level is also timed alone with its own SDC, the top on the slice's view
-# of the same corner, for the comparison.
+# parasitics from its own sign-off run, in each mode at SS, TT and FF, one
+# corner a session. Each level is also timed alone with its own SDC, the top
+# on the slice's view of the same corner, for the comparison. A session's
+# label is the corner in the functional mode and MODE_CORNER in the others.
 SIGNOFF_DIR ?= build/signoff
 FLAT_SLICE_RUN ?= $(SIGNOFF_DIR)/pbf_slice
 FLAT_TOP_RUN ?= $(SIGNOFF_DIR)/pbf
 FLAT_DIR ?= $(CHECKS_DIR)/flat
-FLAT_CORNERS ?= SS FF
+FLAT_CORNERS ?= SS TT FF
+FLAT_MODES ?= func shift
 FLAT_THREADS ?= 4
 FLAT_TEST_DIR := $(CHECKS_DIR)/flat_test
+FLAT_LABELS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(if $(filter func,$(mode)),$(corner),$(mode)_$(corner))))
 lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 .PHONY: flat-timing flat-timing-test
 
 # $(1) label of the log, $(2) script; the inputs come in the environment
 define flat_session
-	$(CHECK_PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(FLAT_DIR)/$(1)_$$corner.log flow/lib/$(2) > /dev/null \
-	  || { tail -20 $(FLAT_DIR)/$(1)_$$corner.log; echo "FAIL flat timing: the $(1) session stopped at $$corner"; exit 1; }
+	$(CHECK_PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(FLAT_DIR)/$(1)_$$label.log flow/lib/$(2) > /dev/null \
+	  || { tail -20 $(FLAT_DIR)/$(1)_$$label.log; echo "FAIL flat timing: the $(1) session stopped at $$label"; exit 1; }
 endef
 
 flat-timing:
 	@for file in $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
 	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_RUN)/parasitics/$(corner).spef $(FLAT_TOP_RUN)/parasitics/$(corner).spef) \
-	  $(foreach corner,$(FLAT_CORNERS),$(TECH_DIR)/liberty_$(corner).txt $(SLICE_BUILD)/pbf_slice_$(call lowercase,$(corner)).lib); do \
+	  $(foreach corner,$(FLAT_CORNERS),$(TECH_DIR)/liberty_$(corner).txt $(SLICE_BUILD)/pbf_slice_$(call lowercase,$(corner)).lib) \
+	  $(foreach mode,$(FLAT_MODES),constraints/pbf_$(mode).sdc constraints/pbf_slice_$(mode).sdc); do \
 	  test -f $$file || { echo "FAIL flat timing: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.log $(FLAT_DIR)/table.txt
-	@for corner in $(FLAT_CORNERS); do \
-	  view=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; \
-	  export FLOW_DIR=flow CORNER=$$corner LIB_FILES="$$(cat $(TECH_DIR)/liberty_$$corner.txt)"; \
-	  SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
-	  SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
-	  SDC_FILE=constraints/pbf_func.sdc SLICE_SDC=constraints/pbf_slice_func.sdc \
-	  $(call flat_session,flat,flat_timing.tcl); \
-	  DESIGN=pbf_slice NETLIST=$(FLAT_SLICE_RUN)/layout/final.v SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef \
-	  SDC_FILE=constraints/pbf_slice_func.sdc \
-	  $(call flat_session,pbf_slice,level_timing.tcl); \
-	  LIB_FILES="$$LIB_FILES $$view" DESIGN=pbf NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
-	  SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef SDC_FILE=constraints/pbf_func.sdc \
-	  $(call flat_session,pbf,level_timing.tcl); \
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    label=$$corner; [ $$mode = func ] || label=$${mode}_$$corner; \
+	    view=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; \
+	    export FLOW_DIR=flow CORNER=$$label LIB_FILES="$$(cat $(TECH_DIR)/liberty_$$corner.txt)"; \
+	    SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	    SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef \
+	    SDC_FILE=constraints/pbf_$$mode.sdc SLICE_SDC=constraints/pbf_slice_$$mode.sdc \
+	    $(call flat_session,flat,flat_timing.tcl); \
+	    DESIGN=pbf_slice NETLIST=$(FLAT_SLICE_RUN)/layout/final.v SPEF=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef \
+	    SDC_FILE=constraints/pbf_slice_$$mode.sdc \
+	    $(call flat_session,pbf_slice,level_timing.tcl); \
+	    LIB_FILES="$$LIB_FILES $$view" DESIGN=pbf NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	    SPEF=$(FLAT_TOP_RUN)/parasitics/$$corner.spef SDC_FILE=constraints/pbf_$$mode.sdc \
+	    $(call flat_session,pbf,level_timing.tcl); \
+	  done; \
 	done
-	$(CHECK_PYTHON) scripts/flat_timing.py --logs $(FLAT_DIR) --corners "$(FLAT_CORNERS)" --table $(FLAT_DIR)/table.txt \
+	$(CHECK_PYTHON) scripts/flat_timing.py --logs $(FLAT_DIR) --corners "$(FLAT_LABELS)" --table $(FLAT_DIR)/table.txt \
 	  --report pbf_slice=$(FLAT_SLICE_RUN)/report.json --report pbf=$(FLAT_TOP_RUN)/report.json
 
 # The check must fail on a slice run without its SS parasitics (the other
@@ -264,3 +280,148 @@ flat-timing-test:
 	  && grep "^FAIL flat FF core_clk hold worst -3.0 ps" $(FLAT_TEST_DIR)/miss.log \
 	  || { echo "flat-timing failed the garbled or missed logs for another reason"; exit 1; }
 	@echo "flat-timing failed the missing SPEF, the garbled figure and the hold miss, as it must"
+
+# Read-back of the hand-off views in build/views: each level's abstract,
+# timing model, netlist, parasitics and both SDCs in laypnr, one corner a
+# session, the top with the slice's views of the same corner, then each GDS
+# in KLayout against its abstract. The views are no prerequisites, so that
+# the check never starts the layout.
+VIEWS_CHECK_DIR ?= $(CHECKS_DIR)/views
+VIEWS_LEVELS ?= pbf_slice pbf
+VIEWS_CHECK_CORNERS ?= ss tt ff
+VIEWS_THREADS ?= 4
+VIEWS_LAYER_MAP ?= $(PNR_PLATFORM)/KLayout/asap7.lyt
+VIEWS_TEST_DIR := $(CHECKS_DIR)/views_test
+
+# Warnings of laypnr that the read-back may give, as step:code:pattern. The
+# kit's FF list holds a second SIMPLE RVT library of the same name, and tap,
+# fill and decap cells have no timing. In the top the slices' slice_id pins
+# are tied, and the timer finds that ring_in_data[35] and scan_in[1] of each
+# slice after the first switch as one, which the slice's model cannot show.
+VIEWS_ALLOWED = read cells:STA-1140; read cells:STA-9719; \
+  read netlist:ORD-2011:LEF master (TAPCELL|FILLER|DECAP)\w+ has no liberty cell; \
+  $(foreach mode,func shift,read sdc $(mode):STA-3792:slice/(ring_in_data\[35\]|scan_in\[1\]); \
+    read sdc $(mode):STA-3793:slice/slice_id\[;)
+
+.PHONY: views-check views-check-test
+
+view_files = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level)/$(level),.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEWS_CHECK_CORNERS),_$(corner).lib _$(corner).spef)))
+views_slice_lef = $(VIEWS_DIR)/pbf_slice/pbf_slice.lef
+views_slice_lib = $(VIEWS_DIR)/pbf_slice/pbf_slice_$$corner.lib
+
+# The kit's lists name the libraries under build/tech, which is TECH_DIR here
+kit_libraries = $$(sed 's|^build/tech/|$(TECH_DIR)/|' $(TECH_DIR)/liberty_$${corner^^}.txt)
+
+# $(1) level, $(2) LEFs and $(3) Liberty files of its blocks ($$corner in a name)
+define views_session
+	@for corner in $(VIEWS_CHECK_CORNERS); do \
+	  log=$(VIEWS_CHECK_DIR)/$(1)_$$corner.log; \
+	  FLOW_DIR=flow THREADS=$(VIEWS_THREADS) LEVEL=$(1) CORNER=$$corner VIEW_DIR=$(VIEWS_DIR)/$(1) \
+	  LEF_FILES="$(PNR_TECH_LEF) $(PNR_SC_LEF) $(PNR_SRAM_LEF) $(2)" LIB_FILES="$(kit_libraries) $(3)" \
+	  $(CHECK_PNR) -threads $(VIEWS_THREADS) -no_splash -exit -log $$log flow/lib/read_views.tcl > /dev/null \
+	    || { tail -5 $$log; echo "views-check: the $(1) session stopped at $$corner"; }; \
+	done
+endef
+
+views-check:
+	@for file in $(view_files) $(PNR_TECH_LEF) $(PNR_SC_LEF) $(PNR_SRAM_LEF) $(VIEWS_LAYER_MAP); do \
+	  test -f $$file || { echo "FAIL views: $$file is missing"; exit 1; }; \
+	done
+	@for corner in $(VIEWS_CHECK_CORNERS); do \
+	  test -f $(TECH_DIR)/liberty_$${corner^^}.txt || { echo "FAIL views: no kit libraries for $$corner"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/*.log $(VIEWS_CHECK_DIR)/table.txt
+	$(if $(filter pbf_slice,$(VIEWS_LEVELS)),$(call views_session,pbf_slice))
+	$(if $(filter pbf,$(VIEWS_LEVELS)),$(call views_session,pbf,$(views_slice_lef),$(views_slice_lib)))
+	@for level in $(VIEWS_LEVELS); do \
+	  log=$(VIEWS_CHECK_DIR)/$${level}_gds.log; \
+	  $(CHECK_PYTHON) scripts/read_views.py gds --level $$level --gds $(VIEWS_DIR)/$$level/$$level.gds \
+	    --lef $(VIEWS_DIR)/$$level/$$level.lef --tech $(VIEWS_LAYER_MAP) > $$log 2>&1 \
+	    || { tail -5 $$log; echo "views-check: the GDS read-back of $$level stopped"; }; \
+	done
+	$(CHECK_PYTHON) scripts/views_check.py --logs $(VIEWS_CHECK_DIR) --levels "$(VIEWS_LEVELS)" \
+	  --corners "$(VIEWS_CHECK_CORNERS)" --allow '$(VIEWS_ALLOWED)' --table $(VIEWS_CHECK_DIR)/table.txt
+
+# The check must fail on a slice LEF without the pin bank_credit, on one with
+# that pin renamed, on an SS Liberty with eng_rsp_valid turned into an input
+# and on a GDS whose outline is 54 nm smaller, each for its own fault alone,
+# and then pass on the views as they stand. It reads the slice at SS only,
+# from copies in which every other file is a link to the view.
+views_test_check = $(MAKE) --no-print-directory views-check VIEWS_LEVELS=pbf_slice VIEWS_CHECK_CORNERS=ss
+
+# Each case: the folder, then the FAIL lines that it must give and no others
+VIEWS_TEST_CASES = \
+  "removed|ss lef missing: bank_credit (output)|ss lef pins:|gds extra pin shapes: M5 bank_credit 1|gds pins:|gds extra label: bank_credit|gds labels:" \
+  "renamed|ss lef missing: bank_credit (output)|ss lef extra: bank_credit_spare (output)|ss lef pins:|gds extra label: bank_credit|gds unlabelled: bank_credit_spare|gds labels:" \
+  "flipped|ss lib direction: eng_rsp_valid netlist output view input|ss lib pins:|ss lib inputs without setup or hold arcs: eng_rsp_valid" \
+  "shrunk|gds outline:"
+
+views-check-test:
+	@rm -rf $(VIEWS_TEST_DIR)
+	@for fault in removed renamed flipped shrunk; do \
+	  mkdir -p $(VIEWS_TEST_DIR)/$$fault/pbf_slice; \
+	  ln -s $(abspath $(VIEWS_DIR))/pbf_slice/* $(VIEWS_TEST_DIR)/$$fault/pbf_slice/; \
+	done
+	@slice=$(VIEWS_DIR)/pbf_slice; cases=$(VIEWS_TEST_DIR); \
+	rm $$cases/{removed,renamed}/pbf_slice/pbf_slice.lef $$cases/flipped/pbf_slice/pbf_slice_ss.lib $$cases/shrunk/pbf_slice/pbf_slice.gds; \
+	awk '$$0 == "  PIN bank_credit", $$0 == "  END bank_credit" { next } { print }' $$slice/pbf_slice.lef \
+	  > $$cases/removed/pbf_slice/pbf_slice.lef; \
+	sed -E 's/^  (PIN|END) bank_credit$$/  \1 bank_credit_spare/' $$slice/pbf_slice.lef > $$cases/renamed/pbf_slice/pbf_slice.lef; \
+	sed '/pin("eng_rsp_valid")/,/direction/ s/direction : output;/direction : input;/' $$slice/pbf_slice_ss.lib \
+	  > $$cases/flipped/pbf_slice/pbf_slice_ss.lib; \
+	test "$$(diff $$slice/pbf_slice.lef $$cases/removed/pbf_slice/pbf_slice.lef | grep -c '^<   PIN ')" -eq 1 \
+	  && test "$$(diff $$slice/pbf_slice.lef $$cases/renamed/pbf_slice/pbf_slice.lef | grep -c '^>')" -eq 2 \
+	  && test "$$(diff $$slice/pbf_slice_ss.lib $$cases/flipped/pbf_slice/pbf_slice_ss.lib | grep -c '^>')" -eq 1 \
+	  || { echo "views-check-test: the pin bank_credit or eng_rsp_valid was not found"; exit 1; }
+	@$(CHECK_PYTHON) scripts/read_views.py shrink --level pbf_slice --gds $(VIEWS_DIR)/pbf_slice/pbf_slice.gds \
+	  --tech $(VIEWS_LAYER_MAP) --by 0.054 --out $(VIEWS_TEST_DIR)/shrunk/pbf_slice/pbf_slice.gds
+	@for case in $(VIEWS_TEST_CASES); do \
+	  fault=$${case%%|*}; log=$(VIEWS_TEST_DIR)/$$fault.log; \
+	  { echo "$${case#*|}" | tr '|' '\n' | sed 's/^/FAIL views pbf_slice /'; echo "FAIL views: "; } > $(VIEWS_TEST_DIR)/$$fault.reasons; \
+	  if $(views_test_check) VIEWS_DIR=$(VIEWS_TEST_DIR)/$$fault VIEWS_CHECK_DIR=$(VIEWS_TEST_DIR)/$$fault/logs > $$log 2>&1; then \
+	    echo "views-check passed the $$fault view"; exit 1; \
+	  fi; \
+	  echo "$$fault:"; grep "^FAIL" $$log; \
+	  while read -r reason; do \
+	    grep -q -F "$$reason" $$log || { echo "views-check did not give: $$reason"; exit 1; }; \
+	  done < $(VIEWS_TEST_DIR)/$$fault.reasons; \
+	  if grep "^FAIL views " $$log | grep -v -F -f $(VIEWS_TEST_DIR)/$$fault.reasons; then \
+	    echo "views-check failed the $$fault view for another reason too"; exit 1; \
+	  fi; \
+	done
+	@$(views_test_check) VIEWS_CHECK_DIR=$(VIEWS_TEST_DIR)/views > $(VIEWS_TEST_DIR)/views.log 2>&1 \
+	  || { grep "^FAIL" $(VIEWS_TEST_DIR)/views.log; echo "views-check failed the slice's views as they stand"; exit 1; }
+	@grep "^PASS views:" $(VIEWS_TEST_DIR)/views.log
+	@echo "views-check failed the removed and the renamed pin, the flipped direction and the shrunk outline, as it must"
+
+# Coupling estimate of both routed levels with laypnr's own model, on each
+# level's sign-off netlist and parasitics at SS and FF. No sign-off check
+# analyses coupling, so the figures are recorded, not judged; a session
+# that stops or prints no figure fails.
+XTALK_DIR ?= $(CHECKS_DIR)/crosstalk
+XTALK_CORNERS ?= SS FF
+
+.PHONY: crosstalk
+
+crosstalk:
+	@mkdir -p $(XTALK_DIR)
+	@rm -f $(XTALK_DIR)/*.log
+	@for corner in $(XTALK_CORNERS); do \
+	  libs="$$(cat $(TECH_DIR)/liberty_$$corner.txt)"; \
+	  for level in pbf_slice pbf; do \
+	    build=$(SLICE_BUILD); run=$(FLAT_SLICE_RUN); extra=""; \
+	    if [ $$level = pbf ]; then build=$(TOP_BUILD); run=$(FLAT_TOP_RUN); extra=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; fi; \
+	    for file in $$build/6_final.odb $$run/parasitics/$$corner.spef $$extra; do \
+	      test -f $$file || { echo "FAIL crosstalk: $$file is missing"; exit 1; }; \
+	    done; \
+	    log=$(XTALK_DIR)/$${level}_$$corner.log; \
+	    THREADS=$(FLAT_THREADS) LIB_FILES="$$libs $$extra" ODB=$$build/6_final.odb SPEF=$$run/parasitics/$$corner.spef \
+	      SDC_FILE=constraints/$${level}_func.sdc DESIGN=$$level CORNER=$$corner \
+	      $(CHECK_PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $$log tools/crosstalk.tcl > /dev/null \
+	      || { tail -20 $$log; echo "FAIL crosstalk: the $$level session stopped at $$corner"; exit 1; }; \
+	    test "$$(grep -c '^crosstalk ' $$log)" -eq 4 || { echo "FAIL crosstalk: $$log has not four figures"; exit 1; }; \
+	    grep '^crosstalk ' $$log; \
+	  done; \
+	done
