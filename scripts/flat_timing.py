@@ -13,6 +13,8 @@ CHECKS = ["setup", "hold"]
 
 FIGURE = re.compile(r"^(\S+) (\S+) (\S+) (setup|hold) worst (-?\d+\.\d) ps total (-?\d+\.\d) ps ends (\d+)$")
 CROSSINGS = re.compile(r"^(\S+) (\S+) (setup|hold) open crossings (\d+)$")
+PORT = re.compile(r"^(\S+) (\S+) port (eng\d) (in|out) (setup|hold) worst (-?\d+\.\d) ps$")
+ARRIVAL = re.compile(r"^(\S+) (\S+) clock (core_clk|ring_clk) mean arrival (-?\d+\.\d) ps$")
 CARRIED = re.compile(r"^flat (\S+) slice constraints (\d+) carried into (\d+) instances$")
 
 
@@ -20,6 +22,7 @@ def read_log(path, level, corner, failures):
     figures = {}
     crossings = {}
     carried = None
+    ports = {}
     prefix = f"{level} {corner} "
     for line in path.read_text(errors="replace").splitlines():
         if not line.startswith(prefix):
@@ -31,6 +34,10 @@ def read_log(path, level, corner, failures):
             crossings[match.group(3)] = int(match.group(4))
         elif match := CARRIED.match(line):
             carried = (int(match.group(2)), int(match.group(3)))
+        elif match := PORT.match(line):
+            ports[match.group(3, 4, 5)] = float(match.group(6))
+        elif match := ARRIVAL.match(line):
+            ports[("arrival", match.group(3), "")] = float(match.group(4))
         else:
             failures.append(f"{path}: unparsed line: {line}")
     for clock in CLOCKS:
@@ -42,11 +49,15 @@ def read_log(path, level, corner, failures):
             failures.append(f"{path}: no count of open {check} crossings")
     if level == "flat" and carried is None:
         failures.append(f"{path}: no count of carried slice constraints")
-    return figures, crossings, carried
+    if level == "pbf" and len(ports) != 8 * 2 * len(CHECKS) + len(CLOCKS):
+        failures.append(f"{path}: {len(ports)} engine port and clock figures, not {8 * 2 * len(CHECKS) + len(CLOCKS)}")
+    return figures, crossings, carried, ports
 
 
-def signoff_figure(report, check, corner):
-    value = report.get("figures", {}).get(f"{check}_slack_func_{corner}_ns")
+# A label is the corner in the functional mode and MODE_CORNER in the others
+def signoff_figure(report, check, label):
+    mode, _, corner = label.rpartition("_")
+    value = report.get("figures", {}).get(f"{check}_slack_{mode or 'func'}_{corner}_ns")
     return None if value is None else value * 1000.0
 
 
@@ -60,7 +71,7 @@ def cell(figures, key):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", required=True, help="folder of the sessions' logs")
-    parser.add_argument("--corners", required=True, help="corners, separated by spaces")
+    parser.add_argument("--corners", required=True, help="session labels, separated by spaces")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE",
                         help="the level's own sign-off report")
     parser.add_argument("--table", help="file for the comparison table")
@@ -91,7 +102,7 @@ def main():
 
         if ("flat", corner) not in results:
             continue
-        figures, crossings, carried = results[("flat", corner)]
+        figures, crossings, carried, _ports = results[("flat", corner)]
         if carried is not None:
             count, instances = carried
             verdicts.append((count > 0 and instances > 0,
@@ -104,19 +115,30 @@ def main():
             verdicts.append((worst >= 0, f"flat {corner} {group} {check} worst {worst:+.1f} ps, "
                                          f"total {total:.1f} ps over {ends} ends"))
 
-    rows = ["corner check    clock     flat                 pbf_slice alone      pbf alone"]
+    rows = ["session   check    clock     flat                 pbf_slice alone      pbf alone"]
     for corner in args.corners.split():
         for check in CHECKS:
             for clock in CLOCKS:
                 cells = [cell(results[(level, corner)][0], (clock, check)) if (level, corner) in results else "-"
                          for level in LEVELS]
-                rows.append(f"{corner:6} {check:8} {clock:9} {cells[0]:20} {cells[1]:20} {cells[2]}")
+                rows.append(f"{corner:9} {check:8} {clock:9} {cells[0]:20} {cells[1]:20} {cells[2]}")
         for level in ("pbf_slice", "pbf"):
             if level in reports:
                 setup = signoff_figure(reports[level], "setup", corner)
                 hold = signoff_figure(reports[level], "hold", corner)
                 if setup is not None and hold is not None:
-                    rows.append(f"{corner:6} {level} sign-off report: setup {setup:+.1f} ps, hold {hold:+.1f} ps")
+                    rows.append(f"{corner:9} {level} sign-off report: setup {setup:+.1f} ps, hold {hold:+.1f} ps")
+    for corner in args.corners.split():
+        if ("pbf", corner) not in results or not results[("pbf", corner)][3]:
+            continue
+        ports = results[("pbf", corner)][3]
+        rows.append(f"{corner:9} engine ports of pbf alone (ps): in setup, in hold, out setup, out hold")
+        for engine in range(8):
+            name = f"eng{engine}"
+            values = [ports.get((name, direction, check)) for direction in ("in", "out") for check in CHECKS]
+            rows.append(f"{corner:9}   {name} " + " ".join("-" if v is None else f"{v:+.1f}" for v in values))
+        rows.append(f"{corner:9} mean clock arrival of pbf alone (ps): " + ", ".join(
+            f"{clock} {ports[('arrival', clock, '')]:.1f}" for clock in CLOCKS if ("arrival", clock, "") in ports))
     table = "\n".join(rows) + "\n"
     print(table, end="")
     if args.table:

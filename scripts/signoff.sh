@@ -59,7 +59,8 @@ build views-top "$MAKE" views-top
 build views "$MAKE" views
 
 # Checks: none runs on a build that stopped, and each runs whatever the others find
-for check in signoff-slice signoff-top scan-sim xcheck vt-mix floorplan-figures size flat-timing; do
+for check in signoff-slice signoff-top scan-sim xcheck vt-mix floorplan-figures size flat-timing \
+  views-check views-check-test crosstalk; do
   step "$check" "$MAKE" "$check"
 done
 

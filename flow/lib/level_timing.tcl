@@ -14,5 +14,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 report_figures $::env(DESIGN) $::env(CORNER)
+if {$::env(DESIGN) eq "pbf"} {
+  report_engine_ports $::env(DESIGN) $::env(CORNER)
+  foreach clock {core_clk ring_clk} {
+    puts [format "%s %s clock %s mean arrival %.1f ps" $::env(DESIGN) $::env(CORNER) $clock [mean_clock_arrival $clock]]
+  }
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

@@ -42,3 +42,40 @@ proc report_figures {label corner} {
     puts "$label $corner $check open crossings $open_crossings"
   }
 }
+
+# Worst slack of each engine's ports, for the window that the engine side must meet
+proc report_engine_ports {label corner} {
+  for {set engine 0} {$engine < 8} {incr engine} {
+    set inputs [get_ports -quiet [list eng${engine}_req_* eng${engine}_rsp_ready]]
+    set inputs [filter_ports input $inputs]
+    set outputs [filter_ports output [get_ports -quiet [list eng${engine}_req_ready eng${engine}_rsp_*]]]
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+      error "no ports of engine $engine"
+    }
+    foreach {side check} {max setup min hold} {
+      foreach {direction ports option} [list in $inputs -from out $outputs -to] {
+        set worst {}
+        foreach path [sta::find_timing_paths $option $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+          set slack [sta::time_sta_ui [$path slack]]
+          if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq {}} {
+          error "no $check path $option the ports of engine $engine"
+        }
+        puts [format "%s %s port eng%d %s %s worst %.1f ps" $label $corner $engine $direction $check $worst]
+      }
+    }
+  }
+}
+
+proc filter_ports {direction ports} {
+  set kept {}
+  foreach port $ports {
+    if {[get_property $port direction] eq $direction} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
