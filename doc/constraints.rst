@@ -85,6 +85,44 @@ synchronizer takes the metastability. Every later stage, down to the
 logic's synchronous resets and the port handshakes, is an ordinary timed
 path. In ``shift`` ``test_mode`` holds the distributed levels inactive.
 
+Engine port window
+~~~~~~~~~~~~~~~~~~
+
+The engine ports keep the least room of the top. An input that the engine
+launches at an edge must reach the pin no later than 500 ps after that edge
+reaches the block's registers (maximum input delay, checked at SS), and must
+not change before it (minimum input delay 0, checked at FF). An output
+changes no earlier than that edge and is settled 500 ps before the next
+one. Inside, every input passes a port buffer and,
+where the slice's engine registers are clocked later than the top's mean
+arrival, a hold cell, so each extra cell buys hold with setup. The table
+gives each engine's worst port slack in ``func`` on the signed-off layouts,
+from the top timed alone on its sign-off netlist and parasitics with the
+slices' timing views (``make flat-timing``, ``runs/flat_timing_4.rst``).
+
+====== ============ =========== ============= ============
+Engine Input setup  Input hold  Output setup  Output hold
+       SS (ps)      FF (ps)     SS (ps)       FF (ps)
+====== ============ =========== ============= ============
+0      +45.7        +16.2       +148.6        +68.7
+1      +58.4        +16.1       +186.0        +61.1
+2      +40.2        +14.6       +166.6        +70.5
+3      +39.8        +14.0       +148.3        +66.7
+4      +44.9        +16.2       +148.7        +71.1
+5      +57.6        +17.2       +186.9        +65.6
+6      +40.7        +14.7       +166.6        +70.0
+7      +38.8        +14.1       +148.3        +66.5
+====== ============ =========== ============= ============
+
+So the engine side must deliver each input no later than 500 ps after the
+block's mean clock arrival at SS, and may let it change no earlier than
+that arrival at FF. The block leaves 38.8 ps beyond the first bound and
+14.0 ps beyond the second, which is all the skew between the engine's
+clock and the block's that the chip's tree may spend. The mean arrival of
+``core_clk`` at the top's registers is 547.7 ps at SS, 392.0 ps at TT and
+303.6 ps at FF (same run), and the chip's tree should bring the engines'
+registers to the same arrival.
+
 Slice ports
 -----------
 

@@ -24,7 +24,7 @@ Levels
      - bank of eight ``fakeram_256x64``, bank queue and lock table, atomic
        ALU, response queue, ingress FIFO and reorder buffer (ROB) of its
        engine, ring node
-     - 21,000 (about 9,800 as synthesized, see below)
+     - 21,000
      - 42,000
    * - ``pbf``
      - request and response crossbars with 16 round-robin arbiters,
@@ -32,8 +32,47 @@ Levels
      - 17,000 of its own
      - 34,000
 
-The slice is hardened once and placed eight times, so the block has 38,000
-unique cells and about 185,000 placed. Slice ``s`` holds bank ``s`` and the
+The slice is hardened once and placed eight times. The estimates gave
+38,000 unique cells and about 185,000 placed, but the block came out far
+smaller. The measured sizes, from the frozen RTL's layouts, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed, before the clock tree
+     - Final
+     - SRAMs
+   * - ``pbf_slice``
+     - 9,928
+     - 10,895
+     - 12,593
+     - 8
+   * - ``pbf``, own cells
+     - 11,883
+     - 23,686
+     - 28,491
+     - none of its own
+   * - Block (top and eight slices)
+     - 91,307
+     - 110,846
+     - 129,235
+     - 64
+   * - Unique (top and one slice)
+     - 21,811
+     - 34,581
+     - 41,084
+     - 8
+
+Counts are standard cells without taps, fill and decap. The final counts
+include the clock trees, the port buffers and the hold cells. Of the top's
+16,587 buffers, 11,669 are repair buffers on the long wires of the spine and
+the crossbars, 2,397 are hold cells and 2,041 stand on the ports. The counts
+come from ``make size`` and ``make vt-mix`` on the layouts of the sign-off
+run in ``runs/signoff_clean_1.rst``.
+
+Slice ``s`` holds bank ``s`` and the
 ROB of engine ``s``. All 64 SRAMs sit inside the slices.
 
 Pipeline
