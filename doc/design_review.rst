@@ -166,8 +166,10 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        ``+test=ring_backpressure`` (random ``ring_out_ready``, the ring
        stalled full) and ``+test=read_after_clear`` (clear then read at
        once, with and without traffic, and core resets during a waiting
-       read).
-     - passes in the sign-off bench run, longest wait 7 of 12 ring cycles; the old RTL loses and reorders packets and returns counts from before a clear in these runs
+       read); ``+test=core_reset_pair`` (two core resets shorter than a
+       ring cycle in quick succession, with clears before, between and
+       after them).
+     - the first three pass in the sign-off bench run, longest wait 7 of 12 ring cycles; the old RTL loses and reorders packets and returns counts from before a clear in these runs. ``core_reset_pair`` fails on the frozen RTL and on both netlists: after two short core resets a read can return a count from before a clear, and a clear sent before the second reset can act after it. It is a listed miss (``signoff/pending``) until the ring node's RTL changes
    * - R13
      - minor
      - The plan did not say whether a slice's counters follow its engine or
