@@ -4,11 +4,13 @@ Integration
 Honolulu-PBF goes into the chip as one block, the top (``pbf``), which holds
 eight copies of the slice (``pbf_slice``) in two rows around a spine. The
 chip places only the top. The slice's views come with it, because the top's
-netlist and parasitics stop at the slice's pins. Both levels are signed off
-at commit fa3cebc (SIGNOFF PASS in ``runs/signoff_pbf_slice.txt`` and
-``runs/signoff_pbf.txt``). What the block does at its ports is given in
-``doc/interface.rst``, and this document gives what the chip must provide
-around it.
+netlist and parasitics stop at the slice's pins. Both levels end their
+sign-off runs in SIGNOFF PASS from a clean checkout of commit 3d51fe2
+(``runs/signoff_clean_1.rst``), and every figure here comes from that
+build unless another run is named. Release 1.0 is held back by a fault of
+the ring node after two short core resets (``README.rst``). What the block
+does at its ports is given in ``doc/interface.rst``, and this document
+gives what the chip must provide around it.
 
 Views
 -----
@@ -69,8 +71,8 @@ both levels reads it. The Vt mix of the final netlists is:
 ========= ========== ========= ==========================
 Level     SLVT cells RVT share Run
 ========= ========== ========= ==========================
-pbf_slice none       88.2%     ``make vt-mix``, fa3cebc
-pbf       none       81.7%     ``make vt-mix``, fa3cebc
+pbf_slice none       88.2%     ``runs/vt_mix.rst``
+pbf       none       81.7%     ``runs/vt_mix.rst``
 ========= ========== ========= ==========================
 
 Reading the views back
@@ -602,8 +604,8 @@ about 5.7 mA a VDD bump and 6.1 mA a VSS bump on average. The block's
 ========= ===== ======== =============================================
 Level     Share Measured Run
 ========= ===== ======== =============================================
-pbf_slice 1.0%  0.18%    ``runs/route_slice_4.rst``, whole sign-off run
-pbf       1.5%  1.40%    ``runs/route_top_3.rst``, whole sign-off run
+pbf_slice 1.0%  0.18%    ``runs/signoff_clean_1.rst``, 1.28 mV
+pbf       1.5%  1.40%    ``runs/signoff_clean_1.rst``, 9.77 mV
 ========= ===== ======== =============================================
 
 The analysis holds every feed point at the ideal supply, so the drop in the

@@ -42,3 +42,8 @@ signoff,pbf_slice,20e3203,3,0,9,,0,8085,12636,first whole run at the freeze RTL 
 signoff,pbf_slice,fa3cebc,9,0,11,,0,8084,12593,whole run at the freeze RTL; SIGNOFF PASS 27 checks; IR 0.18%; SRAM clock 43 ps ahead; see runs/route_slice_4.rst
 signoff,pbf,fa3cebc,39,0,14,,0,3214,28491,whole run; SIGNOFF PASS 29 checks; IR 1.40% with the slices' own power; area is the top's own cells; see runs/route_top_3.rst
 flat,pbf,fa3cebc,54,0,11,,,,,flat timing of both signed-off levels at SS and FF; see runs/flat_timing_3.rst
+signoff,pbf_slice,a9729c1,9,0,11,,0,8084,12593,make signoff from a clean checkout with --record; SIGNOFF PASS 27 checks; figures equal to the record; see runs/signoff_clean_1.rst
+signoff,pbf,a9729c1,39,0,14,,0,3214,28491,make signoff from a clean checkout with --record; SIGNOFF PASS 28 checks (lock not applicable in the clone); see runs/signoff_clean_1.rst
+signoff,pbf_slice,3d51fe2,9,0,11,,0,8084,12593,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; see runs/signoff_clean_1.rst
+signoff,pbf,3d51fe2,39,0,14,,0,3214,28491,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; die-edge rows trimmed; record 17 of 17; see runs/signoff_clean_1.rst
+flat,pbf,3d51fe2,54,0,11,,,,,flat timing in func and shift at SS TT and FF in the clean-checkout build; see runs/flat_timing_4.rst
