@@ -6,7 +6,8 @@ SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CORES := $(shell nproc 2>/dev/null || echo 4)
 SIGNOFF_MEM_JOBS := $(shell awk '/^MemAvailable:/ {j = int($$2 / 3145728); print (j < 1 ? 1 : j)}' /proc/meminfo 2>/dev/null || echo 4)
 SIGNOFF_JOBS ?= $(shell echo $$(( $(SIGNOFF_CORES) < $(SIGNOFF_MEM_JOBS) ? $(SIGNOFF_CORES) : $(SIGNOFF_MEM_JOBS) )))
-# --record writes the figures to runs/signoff.csv; --release applies the release bars
+# --record writes the figures to runs/signoff.csv; --release applies the release
+# bars and compares the figures with that record, so it cannot write it too
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-top signoff-jobs
