@@ -4,7 +4,7 @@ Sign-off from a clean checkout
 ``make signoff`` on fresh clones, each with its own empty build folder (a
 link under ``/var/cache``), from the technology set-up to both levels'
 sign-off runs and every project check. The machine has 15 cores and 47 GB,
-and other runs (DRC draws, helper builds, CI) shared it throughout, so the
+and other runs (DRC draws, bench runs, CI) shared it throughout, so the
 times below are longer than on an idle machine.
 
 First run: commit a9729c1, with ``--record``
