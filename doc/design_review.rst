@@ -169,7 +169,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        read); ``+test=core_reset_pair`` (two core resets shorter than a
        ring cycle in quick succession, with clears before, between and
        after them).
-     - the first three pass in the sign-off bench run, longest wait 7 of 12 ring cycles; the old RTL loses and reorders packets and returns counts from before a clear in these runs. ``core_reset_pair`` fails on the frozen RTL and on both netlists: after two short core resets a read can return a count from before a clear, and a clear sent before the second reset can act after it. It is a listed miss (``signoff/pending``) until the ring node's RTL changes
+     - the first three pass in the sign-off bench run, longest wait 8 of 12 ring cycles (7 before the change below); the old RTL loses and reorders packets and returns counts from before a clear in these runs. ``core_reset_pair`` failed on the RTL frozen at 90e06c1 and on both its netlists (16 of 24 seeds): after two short core resets a read could return a count from before a clear, and a clear sent before the second reset could act after it. Tracing it showed a third fault, a copy taken as acknowledged on an acknowledge that the reset itself made. With the RTL change described in the plan (Clocks and resets) it passes in the sign-off bench run and on seeds 1 to 120, with the refusal ending at least 4.8 ns inside its bound
    * - R13
      - minor
      - The plan did not say whether a slice's counters follow its engine or

@@ -205,9 +205,27 @@ the copy.
 Each value has one owner domain. LIMIT lives in the ring domain and is
 copied to the core by a held-data handshake that repeats without end, which
 also carries clear requests. The counters and error flags live in the core
-and are copied to the ring domain by a second handshake. A handshake
-recovers by itself after either side's reset, so after either reset alone
-the copies agree again within a few ring cycles.
+and are copied to the ring domain by a second handshake. A core reset only
+pauses the core side of both handshakes, whose toggles are reset by the ring
+reset alone (synchronized into the core domain). After a core reset both
+handshakes go on from the same toggles, so no word is loaded or taken as
+acknowledged because of the reset itself. After either reset alone the
+copies agree again within a few ring cycles.
+
+A clear flips the register's request bit in the node, and the core clears a
+register where a captured bit differs from the one it applied last. A core
+reset has already cleared everything, so after it the core takes captured
+bits as applied without clearing. It stops doing so on the second word
+captured after the release that the ring loaded while it saw the core busy.
+The ring loaded that word in answer to an acknowledge given after the
+release, so it had seen the reset and was refusing clears by then, and the
+word holds every clear taken before. The core shows busy until then and
+until its first copy after the release has reached the ring. While the core
+is busy the node takes its own request bits as the applied ones, and after
+that only the applied bits of copies loaded after the take-over, which each
+copy marks. For example, two resets of 4 cycles, 10 cycles apart, give one
+busy period in the ring, and a clear that the ring took just before it saw
+the first reset is absorbed, never applied after the second release.
 
 Clock structure
 ~~~~~~~~~~~~~~~

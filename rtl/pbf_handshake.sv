@@ -2,8 +2,9 @@
 // source loads its data and flips a request toggle whenever the previous
 // transfer has been acknowledged. The destination captures the held data when
 // the synchronized toggle differs from its acknowledge, and copies the toggle
-// into the acknowledge. A reset of either side alone leaves the two toggles
-// unequal or equal, and both cases resume by themselves.
+// into the acknowledge. Each side's toggle has a reset of its own beside the
+// level that stops its loads or captures, so that a side can pause through
+// its domain's reset and go on from the same toggle.
 module pbf_handshake #(
   parameter int unsigned     WIDTH = 1,
   parameter bit              RESET_DATA = 1'b0,
@@ -14,12 +15,14 @@ module pbf_handshake #(
   // Source domain
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             src_active,
   input  logic [WIDTH-1:0] src_data,
   output logic             src_load,
 
   // Destination domain
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_active,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_update
 );
@@ -35,7 +38,7 @@ module pbf_handshake #(
   logic dst_clk_gated;
 
   // Source side
-  assign src_load = src_rst_n & (acknowledge_synced == request);
+  assign src_load = src_rst_n & src_active & (acknowledge_synced == request);
 
   always_ff @(posedge src_clk) begin
     if (!src_rst_n) begin
@@ -71,21 +74,27 @@ module pbf_handshake #(
     .q  (request_synced)
   );
 
-  assign capture = dst_rst_n & (request_synced != acknowledge);
+  assign capture = dst_rst_n & dst_active & (request_synced != acknowledge);
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
+    end else if (capture) begin
+      acknowledge <= request_synced;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (!dst_rst_n || !dst_active) begin
       dst_update <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
       dst_update <= capture;
     end
   end
 
   // Destination register
   // A register with a reset value also needs its clock while in reset.
-  assign dst_enable = capture | (RESET_DATA & ~dst_rst_n);
+  assign dst_enable = capture | (RESET_DATA & ~dst_active);
 
   pbf_clock_gate u_dst_gate (
     .clk      (dst_clk),
@@ -95,7 +104,7 @@ module pbf_handshake #(
   );
 
   always_ff @(posedge dst_clk_gated) begin
-    if (RESET_DATA && !dst_rst_n) begin
+    if (RESET_DATA && !dst_active) begin
       dst_data <= RESET_VALUE;
     end else begin
       dst_data <= held;

@@ -6,7 +6,10 @@
 // from the copy that the core sends over. A clear sets that register's request
 // bit to the opposite of the bit last sent, and the core clears where a
 // captured bit differs from its own. An access to a core register waits in
-// the node until the copy shows every clear of that register.
+// the node until the applied bits show every clear of that register. While
+// the core is busy after a reset they follow the request bits, which the core
+// takes over as applied, and after it they come from copies whose applied
+// bits were loaded after that take-over.
 module pbf_ring_node
   import pbf_pkg::*;
 #(
@@ -33,6 +36,7 @@ module pbf_ring_node
   input  logic [31:0]            core_writes,
   input  logic [31:0]            core_atomics,
   input  logic [3:0]             core_clear_applied,
+  input  logic                   core_applied_valid,
 
   // To the core, bit 0 ERRORS, 1 READS, 2 WRITES, 3 ATOMICS
   output logic [ROB_INDEX_W:0]   limit_next,
@@ -64,6 +68,7 @@ module pbf_ring_node
   logic [LIMIT_W-1:0] limit;
   logic [3:0] clear_request;
   logic [3:0] clear_sent;
+  logic [3:0] applied;
   logic aligned;
   logic copy_seen;
   logic copy_valid;
@@ -136,7 +141,7 @@ module pbf_ring_node
   // bit flipped twice would match an old copy again. Outside a core reset the
   // copy catches up within a few ring cycles, as both handshakes repeat.
   assign stale = access & core_register & ~core_unavailable &
-                 (core_clear_applied[core_index] != clear_request[core_index]);
+                 (applied[core_index] != clear_request[core_index]);
 
   // Output register
   assign out_free = ~out_valid | ring_out_ready;
@@ -221,6 +226,23 @@ module pbf_ring_node
 
   assign clear_aligned = aligned;
   assign busy_seen = core_busy;
+
+  // Applied bits
+  // No clear is taken while the core is busy, and the word that ends the
+  // core's take-over of the request bits was loaded in that time, so the core
+  // ends up applying the request bits that the node holds then. A copy loaded
+  // during the take-over may still hold older bits, and two clears would make
+  // such a bit match again; copies come in the order loaded, so once one from
+  // after the take-over has arrived no older one follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      applied <= '0;
+    end else if (core_busy) begin
+      applied <= clear_request;
+    end else if (copy_update && core_applied_valid) begin
+      applied <= core_clear_applied;
+    end
+  end
 
   // Copy freshness
   // The first copy after a reset may have waited in the handshake through the

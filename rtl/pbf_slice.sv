@@ -68,10 +68,12 @@ module pbf_slice
 
   localparam int unsigned LIMIT_W = ROB_INDEX_W + 1;
   localparam int unsigned CONTROL_W = 2 + 4 + LIMIT_W;
-  localparam int unsigned STATUS_COPY_W = 4 + 2 + ADDR_W + 3 * 32;
+  localparam int unsigned STATUS_COPY_W = 1 + 4 + 2 + ADDR_W + 3 * 32;
 
   logic core_reset_n;
   logic ring_reset_n;
+  logic ring_reset_synced_n;
+  logic ring_reset_core_n;
   logic allocate;
   logic [ROB_INDEX_W-1:0] alloc_index;
   logic response_taken;
@@ -100,6 +102,7 @@ module pbf_slice
   logic [31:0] writes;
   logic [31:0] atomics;
   logic [3:0] clear_applied;
+  logic applied_valid;
   logic [STATUS_COPY_W-1:0] status_core;
   logic [STATUS_COPY_W-1:0] status_ring;
   logic [1:0] ring_error_flags;
@@ -108,6 +111,7 @@ module pbf_slice
   logic [31:0] ring_writes;
   logic [31:0] ring_atomics;
   logic [3:0] ring_clear_applied;
+  logic ring_applied_valid;
 
   // Resets
   pbf_reset_pipe u_core_reset (
@@ -123,6 +127,18 @@ module pbf_slice
     .test_mode(test_mode),
     .rst_n_out(ring_reset_n)
   );
+
+  // The ring reset in the core domain resets the core side's handshake
+  // toggles, which a core reset only pauses. Both handshakes then go on from
+  // the same toggles after a core reset, so no word is loaded in answer to an
+  // acknowledge that the reset itself made.
+  pbf_sync u_ring_reset_sync (
+    .clk(core_clk),
+    .d  (ring_reset_n),
+    .q  (ring_reset_synced_n)
+  );
+
+  assign ring_reset_core_n = ring_reset_synced_n | test_mode;
 
   // Engine side
   pbf_ingress #(
@@ -205,7 +221,8 @@ module pbf_slice
     .reads        (reads),
     .writes       (writes),
     .atomics      (atomics),
-    .clear_applied(clear_applied)
+    .clear_applied(clear_applied),
+    .applied_valid(applied_valid)
   );
 
   // LIMIT and clear requests, ring to core
@@ -217,10 +234,12 @@ module pbf_slice
     .scan_en   (scan_en),
     .src_clk   (ring_clk),
     .src_rst_n (ring_reset_n),
+    .src_active(ring_reset_n),
     .src_data  ({ring_busy_seen, ring_clear_aligned, ring_clear_next, ring_limit_next}),
     .src_load  (control_load),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_reset_n),
+    .dst_rst_n (ring_reset_core_n),
+    .dst_active(core_reset_n),
     .dst_data  (control_core),
     .dst_update(control_update)
   );
@@ -228,23 +247,25 @@ module pbf_slice
   assign {core_busy_seen, core_clear_aligned, core_clear_request, core_limit} = control_core;
 
   // Counters and flags, core to ring
-  assign status_core = {clear_applied, error_flags, error_address, reads, writes, atomics};
+  assign status_core = {applied_valid, clear_applied, error_flags, error_address, reads, writes, atomics};
 
   pbf_handshake #(
     .WIDTH(STATUS_COPY_W)
   ) u_status_handshake (
     .scan_en   (scan_en),
     .src_clk   (core_clk),
-    .src_rst_n (core_reset_n),
+    .src_rst_n (ring_reset_core_n),
+    .src_active(core_reset_n),
     .src_data  (status_core),
     .src_load  (status_load),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_reset_n),
+    .dst_active(ring_reset_n),
     .dst_data  (status_ring),
     .dst_update(status_update)
   );
 
-  assign {ring_clear_applied, ring_error_flags, ring_error_address, ring_reads, ring_writes, ring_atomics} = status_ring;
+  assign {ring_applied_valid, ring_clear_applied, ring_error_flags, ring_error_address, ring_reads, ring_writes, ring_atomics} = status_ring;
 
   pbf_sync u_core_busy_sync (
     .clk(ring_clk),
@@ -273,6 +294,7 @@ module pbf_slice
     .core_writes       (ring_writes),
     .core_atomics      (ring_atomics),
     .core_clear_applied(ring_clear_applied),
+    .core_applied_valid(ring_applied_valid),
     .limit_next        (ring_limit_next),
     .clear_next        (ring_clear_next),
     .clear_aligned     (ring_clear_aligned),

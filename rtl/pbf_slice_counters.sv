@@ -2,7 +2,8 @@
 // the address of the first failing command, counted from the bank's completions.
 // A register is cleared when its request bit from the ring differs from the one
 // applied last. copy_pending tells the ring that its copy predates the last core
-// reset, or that the core has not yet taken over the ring's request bits.
+// reset, or that the core has not yet taken over the ring's request bits, and
+// applied_valid marks a copy whose applied bits come after that take-over.
 module pbf_slice_counters
   import pbf_pkg::*;
 (
@@ -32,10 +33,12 @@ module pbf_slice_counters
   output logic [31:0]         reads,
   output logic [31:0]         writes,
   output logic [31:0]         atomics,
-  output logic [3:0]          clear_applied
+  output logic [3:0]          clear_applied,
+  output logic                applied_valid
 );
 
   logic adopting;
+  logic captured;
   logic [3:0] clear_mask;
   logic clear_errors;
   logic clear_reads;
@@ -54,22 +57,33 @@ module pbf_slice_counters
   logic [WORD_W-1:0] word_q;
 
   // Clear requests
-  // After a reset every capture is taken as applied without a clear, up to the
-  // first one loaded while the ring saw the core busy. That one holds every
-  // clear that the ring accepted before the reset, which the reset has done.
+  // After a reset every capture is taken as applied without a clear, up to
+  // the second one after the release that was loaded while the ring saw the
+  // core busy. The first capture may hold a word that the ring loaded before
+  // this reset, even while it saw an earlier one. The second was loaded after
+  // the ring saw the first capture's acknowledge, which this core raised after
+  // the release while copy_pending had been high since the reset. The ring
+  // refuses clears from the time it sees the core busy, so that word holds
+  // every clear that the ring accepted before, which the reset has done.
   assign clear_mask = (clear_valid & clear_aligned & ~busy_seen & ~adopting) ? clear_request ^ clear_applied : 4'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_applied <= '0;
       adopting <= 1'b1;
+      captured <= 1'b0;
     end else if (clear_valid) begin
       clear_applied <= clear_request;
-      if (busy_seen) begin
+      captured <= 1'b1;
+      if (busy_seen && captured) begin
         adopting <= 1'b0;
       end
     end
   end
+
+  // The ring takes the applied bits of a copy only when they were loaded
+  // after the take-over; until then it knows them as its own request bits.
+  assign applied_valid = ~adopting;
 
   assign clear_errors = clear_mask[0];
   assign clear_reads = clear_mask[1];
