@@ -243,6 +243,12 @@ macro clock pays most of it in skew, and delay cells the rest. The paths
 into the SRAM have the setup slack to pay for it, and the read path gains
 the same time. ``ring_clk`` has its own small tree along the ring.
 
+The registers that drive the crossbar selects (``src_bank_select``,
+``bank_rsp_engine_select``) have a window of about 25 ps between setup at
+SS and hold at FF against the reference register of the port budgets. The
+tree builder does not aim at it, so each group of eight hangs on a leaf
+buffer of its own, whose tap and cell are chosen for the clock time.
+
 Timing budget
 -------------
 

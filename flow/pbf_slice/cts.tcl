@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/setup.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/pbf_slice/settings.tcl
 source $::env(FLOW_DIR)/pbf_slice/sram_clock.tcl
+source $::env(FLOW_DIR)/pbf_slice/select_clock.tcl
 
 open_stage 4_place
 set_dont_use $dont_use_cells
@@ -106,6 +107,17 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Select registers on leaves of their own
+set reference [at_mean_arrival core_clk]
+set reference [lindex $reference [expr {[lsearch $reference -reference_pin] + 1}]]
+set select_target [expr {[clock_arrival $reference ss] + $select_clock_lag}]
+report_select_clock $reference
+hang_select_group request src_bank_select* $select_target $select_clock_buffers
+hang_select_group response bank_rsp_engine_select* $select_target $select_clock_buffers
+detailed_placement
+estimate_parasitics -placement
+report_select_clock $reference
+
 report_clock_latency
 report_clock_skew
 report_worst_slack -max
@@ -151,6 +163,7 @@ check_supplies {VDD VSS}
 
 estimate_parasitics -placement
 report_sram_clock
+report_select_clock $reference
 report_design_area
 report_clock_latency
 report_clock_skew

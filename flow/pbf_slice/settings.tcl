@@ -57,6 +57,15 @@ set hold_margin 10
 set sram_clock_trunk_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx16f_ASAP7_75t_R
 
+# Select registers: the window between setup at ss and hold at ff is about
+# 25 ps wide. A select has 148 ps from the reference clock, less 33 ps of
+# uncertainty, and its register and inverter take about 83 ps at ss. The
+# target counts from this stage's estimate of the reference clock. Routed, a
+# target 20 ps before it gave +20.3 ps of setup and +1.9 ps of hold on the
+# selects (runs/route_slice_5.rst), so the target is 8 ps before it.
+set select_clock_lag -8
+set select_clock_buffers {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
 # The DC clock gates need about 30 ps more enable setup than the plain ones
 set dont_use_cells {ICGx*DC_*}
 
