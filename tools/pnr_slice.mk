@@ -11,7 +11,7 @@ SLICE_LAYER_MAP ?= $(PNR_PLATFORM)/KLayout/asap7.lyt
 
 SLICE_FINAL_FILES = $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v
 SLICE_SPEFS = $(SLICE_BUILD)/pbf_slice_ss.spef $(SLICE_BUILD)/pbf_slice_tt.spef $(SLICE_BUILD)/pbf_slice_ff.spef
-SLICE_STAGE_SCRIPTS = $(SLICE_SCRIPTS) flow/lib/checks.tcl flow/pbf_slice/sram_clock.tcl
+SLICE_STAGE_SCRIPTS = $(SLICE_SCRIPTS) flow/lib/checks.tcl flow/pbf_slice/sram_clock.tcl flow/pbf_slice/select_clock.tcl
 
 slice_late_session = $(call pnr_session,pbf_slice,$(1),$(SLICE_BUILD),$(SLICE_NETLIST),$(SLICE_SDC))
 
