@@ -73,6 +73,23 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
   }
 }
 puts "Delay cells on failing setup paths: [dict size $delay_cells]"
+
+# The engine inputs' delay inside the slice is the top's engine window, so
+# delay cells also come out of their paths up to a wider margin.
+set engine_inputs [get_ports {eng_req_valid eng_req_opcode* eng_req_addr* eng_req_data* eng_req_be* eng_req_tag* eng_rsp_ready}]
+set engine_delay_cells 0
+foreach path_end [find_timing_paths -from $engine_inputs -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $engine_input_margin] {
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {$cell ne "NULL" && [string match HB* [get_property $cell ref_name]] &&
+        ![dict exists $delay_cells [get_full_name $cell]]} {
+      dict set delay_cells [get_full_name $cell] 1
+      incr engine_delay_cells
+    }
+  }
+}
+puts "Delay cells on engine input paths within $engine_input_margin ps: $engine_delay_cells"
 set joined_nets {}
 dict for {name found} $delay_cells {
   foreach term [[$block findInst $name] getITerms] {

@@ -75,6 +75,7 @@ set dont_use_cells {ICGx*DC_*}
 set route_setup_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 3
+set engine_input_margin 40
 
 # Port buffers, but for the clocks, which get their trees
 set port_buffer BUFx4f_ASAP7_75t_L
