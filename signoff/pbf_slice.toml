@@ -108,6 +108,11 @@ from = ["u_control_handshake.request", "u_control_handshake.acknowledge", "u_sta
 reason = "request and acknowledge toggles of the handshakes, and the core's busy flag, each into a two-flop pbf_sync"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage"]
+reason = "the ring domain's reset level into a two-flop pbf_sync on core_clk, whose output resets the core side's handshake toggles"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_control_handshake.held", "u_status_handshake.held"]
 to = ["u_control_handshake.dst_data", "u_status_handshake.dst_data"]
