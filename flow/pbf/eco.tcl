@@ -12,13 +12,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Rounds of repair and incremental route until the extracted layout meets.
-# A database written after extraction loses the router's patches, so each
-# round saves its route before extracting it.
+# Slew repair without delay cells, which it otherwise takes for buffers on
+# the pass-through wires and which drive a long route too weakly
+proc slew_repair {} {
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  repair_limits
+  unset_dont_use $delay_cells
+}
+
+proc slew_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  regexp -all {VIOLATED} $text
+}
+
+# Rounds of repair and incremental route until the extracted layout meets,
+# slews included, since buffers that the first round puts in can land on
+# long routes. A database written after extraction loses the router's
+# patches, so each round saves its route before extracting it.
 set round 0
-while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < $eco_rounds} {
+while {([worst_slack -max] < 0 || [worst_slack -min] < 0 || [slew_violations] > 0) && $round < $eco_rounds} {
   incr round
-  puts "ECO round $round: setup [worst_slack -max], hold [worst_slack -min]"
+  puts "ECO round $round: setup [worst_slack -max], hold [worst_slack -min], slew violations [slew_violations]"
 
   # Unchanged cells stay where they are
   set fixed {}
@@ -30,13 +45,13 @@ while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $round < $eco_round
   }
 
   global_route -start_incremental
-  repair_limits
+  slew_repair
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin
 
   # Hold cells on the long pass-through wires break the slew limit, so the
   # slews are mended once more behind them.
-  repair_limits
+  slew_repair
   detailed_placement
   foreach inst $fixed {
     $inst setPlacementStatus PLACED
