@@ -67,6 +67,7 @@ set clock_max_skew 15
 set clock_buffer_distance 60
 set slew_margin 15
 set hold_margin 12
+set clock_slew_goal 64
 
 # Routing
 set clock_route_layers M4-M7
