@@ -205,6 +205,12 @@ foreach mode {func shift} {
       if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
         continue
       }
+      # An output that the ECO left without a net has no wire at all
+      set term [[ord::get_db_block] findITerm $driver]
+      if {$term ne "NULL" && [$term getNet] eq "NULL"} {
+        lappend unloaded $driver
+        continue
+      }
       set pin [get_pins -quiet $driver]
       if {$pin eq ""} {
         set pin [get_ports -quiet $driver]
