@@ -32,8 +32,8 @@ signoff:
 DRC_SEEDS ?= 1 2 3 4
 DRC_LEVELS ?= pbf_slice pbf
 DRC_JOBS ?= $(SIGNOFF_JOBS)
-DRC_DIE_pbf_slice = 129.546 116.64
-DRC_DIE_pbf = 545.184 298.08
+DRC_DIE_pbf_slice = 129.6 116.64
+DRC_DIE_pbf = 545.4 298.08
 
 .PHONY: drc-draws
 

@@ -14,7 +14,7 @@ BUMP_PITCH = 43.2
 BUMP_FIRST = {"VDD": (9.0, 8.64), "VSS": (27.9, 29.84)}
 PAD = 16.0
 POINT_STEP = 6.0
-DIE = (545.18, 298.08)
+DIE = (545.4, 298.08)
 
 
 def straps_under(rail, centre):
