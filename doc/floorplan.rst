@@ -82,7 +82,10 @@ expected 21,000, so the slice came out 21 um narrower than planned.
 core was sized afresh from each netlist until RTL freeze. The frozen
 netlist gave a core of 128.47 x 115.56 um and a die of 129.55 x 116.64 um
 (``runs/route_slice_4.rst``), which the specification's limits now hold
-within 1%.
+within 1%. The netlist of the ring node's change (commit 1f26e9e) gave a
+core of 128.52 x 115.56 um and a die of 129.6 x 116.64 um
+(``runs/route_slice_5.rst``), and the top grew with it to 545.4 x
+298.08 um, both inside those limits.
 
 Pins
 ~~~~
@@ -123,7 +126,7 @@ Outline
 ================================= ============= ===========================
 Item                              Size (um)     Reason
 ================================= ============= ===========================
-slice                             129.55 x      from the slice's abstract
+slice                             129.6 x       from the slice's abstract
                                   116.64
 gap between slices in a row       5.4           ring and scan wires only,
                                                 no cells
@@ -131,7 +134,7 @@ west and east margin              5.4           no rows
 north and south margin            2.16          engine pins straight over
                                                 the slice pins
 spine height                      60.48         see below
-die                               545.18 x      four slices, three gaps
+die                               545.4 x       four slices, three gaps
                                   298.08        and two margins
 ================================= ============= ===========================
 

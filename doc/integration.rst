@@ -100,8 +100,9 @@ with ``bank_credit`` removed, one with it renamed, an SS Liberty with
 smaller. Each copy fails for its own fault and nothing else, and the
 slice's views as they stand then pass at SS.
 
-The run in the sign-off build of ``runs/signoff_clean_1.rst`` gave (``make
-views-check``, logs in ``build/checks/views/``):
+The run on the layouts of ``runs/route_slice_5.rst`` and
+``runs/route_top_4.rst`` gave (``make views-check``, logs in
+``build/checks/views/``):
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +123,16 @@ views-check``, logs in ``build/checks/views/``):
      - ``scan_en``, ``test_mode``
      - ``scan_en``, ``test_mode``
    * - Liberty area (um2)
-     - 7,969.9 (52.7% of the outline)
-     - 66,972.5 (41.2% of the outline)
+     - 7,993.7 (52.9% of the outline)
+     - 66,912.5 (41.2% of the outline)
    * - GDS outline (um)
-     - 129.546 x 116.64 at 0, 0, as the LEF
-     - 545.184 x 298.08 at 0, 0, as the LEF
+     - 129.6 x 116.64 at 0, 0, as the LEF
+     - 545.4 x 298.08 at 0, 0, as the LEF
    * - GDS pins
      - 750 rectangles of 633 pins, each at its LEF place and labelled
      - 7,272 rectangles of 2,582 pins, each at its LEF place and labelled
    * - SPEF, drivers without parasitics
-     - 12, each driving no load
+     - 14, each driving no load
      - 16, each driving no load
 
 Both models have no combinational arc, and ``core_clk`` and ``ring_clk``
@@ -181,18 +182,18 @@ Outline and pins
      - ``pbf``
      - Source
    * - Die (um)
-     - 129.55 x 116.64
-     - 545.18 x 298.08
-     - ``runs/route_slice_4.rst``, ``README.rst``
+     - 129.6 x 116.64
+     - 545.4 x 298.08
+     - ``runs/route_slice_5.rst``, ``README.rst``
    * - Area (um2)
-     - 15,110
-     - 162,510
+     - 15,117
+     - 162,573
      - ``runs/signoff_pbf_slice.txt``, ``runs/signoff_pbf.txt``
    * - Core
-     - 128.47 x 115.56 um, 0.54 um inside the die
+     - 128.52 x 115.56 um, 0.54 um inside the die
      - the whole die, with the rows on the north and south edges removed
        after routing so that no shape leaves the outline
-     - ``runs/route_slice_4.rst``, ``flow/pbf/floorplan.tcl``
+     - ``runs/route_slice_5.rst``, ``flow/pbf/floorplan.tcl``
    * - Signal layers
      - M2 to M5
      - M2 to M7
@@ -466,7 +467,10 @@ At power-up ``core_rst_n`` and ``ring_rst_n`` must be held low together
 until each has been sampled low at four rising edges of its own clock, so
 that neither domain leaves reset while the other still holds unknown values.
 Nothing in the block enforces this order, so the chip's reset logic must.
-After that either reset can be used alone.
+After that either reset can be used alone. The ring reset also starts the
+core side of each slice's two clock-domain handshakes, through a
+synchronizer in the core domain, which a core reset only pauses, so this
+order is what gives those toggles known values too.
 
 On release, ``eng<e>_req_ready`` is high right after the fourth rising edge
 of ``core_clk`` at which ``core_rst_n`` is sampled high, so a request offered
@@ -637,19 +641,19 @@ in the netlists only.
      - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
      - every core flop of the slice
-     - 4,335
+     - 4,339
    * - ``pbf_slice``
      - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``ring_clk``
      - the ring node's flops
-     - 242
+     - 247
    * - ``pbf``
      - 0 to 7
      - ``scan_in[s]``, ``scan_out[s]``
      - ``core_clk``
      - chain 0 of slice ``s``
-     - 4,335 each
+     - 4,339 each
    * - ``pbf``
      - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -662,7 +666,7 @@ in the netlists only.
      - ``ring_clk``
      - chain 1 of slices 0, 1, 2, 3, 7, 6, 5 and 4, in ring order (the top
        has no ring flops of its own on the chain)
-     - 1,936
+     - 1,976
 
 A chain of the top through slice chains is as long as those chains
 together. Each scan flop feeds the next from its inverted output, so a chain
@@ -677,10 +681,12 @@ mode is timed by each level's sign-off run and across the hierarchy by
 What was not checked
 --------------------
 
-- Crosstalk. No level had a crosstalk analysis. At the top the router's
-  repair against coupling is turned off (``tools/pnr_top.tcl``), because
-  at the first global route it put 25,562 buffers on 13,175 nets and the
-  route overflowed.
+- Crosstalk. No sign-off check analyses it, and the layouts were closed
+  without it. At the top the router's repair against coupling is turned
+  off (``tools/pnr_top.tcl``), because at the first global route it put
+  25,562 buffers on 13,175 nets and the route overflowed. ``make
+  crosstalk`` estimates it with the router's own coupling model
+  (``runs/crosstalk_2.rst``), and the estimate is not judged.
 - DRC runs on a sample of windows (the sign-off command's own choice), and
   the kit has no antenna rules, so antennas are not checked. The deck ran
   on 36 of the slice's 156 windows and 330 of the top's 1,650. Markers in
@@ -694,16 +700,13 @@ What was not checked
   SDC derates its arcs by 10% either way.
 - The top's drop assumes a bump every 43.2 um per rail with a 16 um pad.
   The package is not given.
-- Flat timing covers SS setup and FF hold in functional mode; TT and the
-  shift mode are timed at each level only.
 - The reset order at power-up (both ports low together for four edges of
   each clock) is a rule for the system, stated in ``doc/interface.rst``;
   nothing in the block enforces it.
-- Two core resets shorter than a ring cycle in quick succession were seen
-  to end the core's adoption of clear requests early before the reset was
-  synchronized for assertion; that case was not run again since.
-- The technology set-up keeps both SIMPLE_RVT_FF Liberty files of the kit,
-  which draws duplicate-library warnings.
-- The top's engine inputs have little room between setup and hold (a hold
-  cell at the top and the slice's 600 ps budget), so each new slice view
-  can move them by about 10 ps.
+- The top's engine inputs have little room between setup and hold (the
+  top's hold cells and the slice's 600 ps budget), so each new slice
+  layout can move them by 10 ps or more (``runs/route_top_4.rst``).
+- One mutant of the slice's draw survives, the reset terms of the core
+  side's capture condition in the ring-to-core handshake held at 1. Its
+  effect stays inside the specification's bounds, so no port-level test
+  can tell it from the RTL (``tb/README.rst``, Mutants).

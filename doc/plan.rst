@@ -34,7 +34,8 @@ Levels
 
 The slice is hardened once and placed eight times. The estimates gave
 38,000 unique cells and about 185,000 placed, but the block came out far
-smaller. The measured sizes, from the frozen RTL's layouts, are:
+smaller. The measured sizes, from the layouts of the RTL frozen at commit
+1f26e9e, are:
 
 .. list-table::
    :header-rows: 1
@@ -45,32 +46,32 @@ smaller. The measured sizes, from the frozen RTL's layouts, are:
      - Final
      - SRAMs
    * - ``pbf_slice``
-     - 9,928
-     - 10,895
-     - 12,593
+     - 9,949
+     - 10,901
+     - 12,966
      - 8
    * - ``pbf``, own cells
-     - 11,883
-     - 23,686
-     - 28,491
+     - 11,863
+     - 21,266
+     - 24,665
      - none of its own
    * - Block (top and eight slices)
-     - 91,307
-     - 110,846
-     - 129,235
+     - 91,455
+     - 108,474
+     - 128,393
      - 64
    * - Unique (top and one slice)
-     - 21,811
-     - 34,581
-     - 41,084
+     - 21,812
+     - 32,167
+     - 37,631
      - 8
 
 Counts are standard cells without taps, fill and decap. The final counts
 include the clock trees, the port buffers and the hold cells. Of the top's
-16,587 buffers, 11,669 are repair buffers on the long wires of the spine and
-the crossbars, 2,397 are hold cells and 2,041 stand on the ports. The counts
-come from ``make size`` and ``make vt-mix`` on the layouts of the sign-off
-run in ``runs/signoff_clean_1.rst``.
+24,665 final cells, 12,646 are buffers: repair buffers on the long wires of
+the spine and the crossbars, hold cells and port buffers. The counts come
+from ``make size`` and ``make vt-mix`` on the layouts of
+``runs/route_slice_5.rst`` and ``runs/route_top_4.rst``.
 
 Slice ``s`` holds bank ``s`` and the
 ROB of engine ``s``. All 64 SRAMs sit inside the slices.
