@@ -98,30 +98,33 @@ where the slice's engine registers are clocked later than the top's mean
 arrival, a hold cell, so each extra cell buys hold with setup. The table
 gives each engine's worst port slack in ``func`` on the signed-off layouts,
 from the top timed alone on its sign-off netlist and parasitics with the
-slices' timing views (``make flat-timing``, ``runs/flat_timing_4.rst``).
+slices' timing views (``make flat-timing``, ``runs/flat_timing_5.rst``).
 
 ====== ============ =========== ============= ============
 Engine Input setup  Input hold  Output setup  Output hold
        SS (ps)      FF (ps)     SS (ps)       FF (ps)
 ====== ============ =========== ============= ============
-0      +45.7        +16.2       +148.6        +68.7
-1      +58.4        +16.1       +186.0        +61.1
-2      +40.2        +14.6       +166.6        +70.5
-3      +39.8        +14.0       +148.3        +66.7
-4      +44.9        +16.2       +148.7        +71.1
-5      +57.6        +17.2       +186.9        +65.6
-6      +40.7        +14.7       +166.6        +70.0
-7      +38.8        +14.1       +148.3        +66.5
+0      +5.2         +21.4       +168.1        +55.8
+1      +13.2        +14.9       +177.0        +49.9
+2      +8.3         +18.0       +158.2        +59.7
+3      +10.6        +8.6        +171.5        +61.0
+4      +15.0        +19.0       +169.2        +58.2
+5      +14.8        +15.4       +188.5        +44.9
+6      +14.0        +19.6       +164.7        +59.9
+7      +10.4        +8.5        +171.3        +60.6
 ====== ============ =========== ============= ============
 
 So the engine side must deliver each input no later than 500 ps after the
 block's mean clock arrival at SS, and may let it change no earlier than
-that arrival at FF. The block leaves 38.8 ps beyond the first bound and
-14.0 ps beyond the second, which is all the skew between the engine's
+that arrival at FF. The block leaves 5.2 ps beyond the first bound and
+8.5 ps beyond the second, which is all the skew between the engine's
 clock and the block's that the chip's tree may spend. The mean arrival of
-``core_clk`` at the top's registers is 547.7 ps at SS, 392.0 ps at TT and
-303.6 ps at FF (same run), and the chip's tree should bring the engines'
-registers to the same arrival.
+``core_clk`` at the top's registers is 565.2 ps at SS, 401.9 ps at TT and
+309.0 ps at FF (same run), and the chip's tree should bring the engines'
+registers to the same arrival. The window was 38.8 ps and 14.0 ps on the
+frozen layouts. The slice's engine-input paths came out longer after the
+ring node's change (``runs/route_slice_5.rst``), and the slice's own budget
+of 600 ps does not hold them to what the top needs.
 
 Slice ports
 -----------

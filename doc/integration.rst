@@ -4,11 +4,10 @@ Integration
 Honolulu-PBF goes into the chip as one block, the top (``pbf``), which holds
 eight copies of the slice (``pbf_slice``) in two rows around a spine. The
 chip places only the top. The slice's views come with it, because the top's
-netlist and parasitics stop at the slice's pins. Both levels end their
-sign-off runs in SIGNOFF PASS from a clean checkout of commit 3d51fe2
-(``runs/signoff_clean_1.rst``), and every figure here comes from that
-build unless another run is named. Release 1.0 is held back by a fault of
-the ring node after two short core resets (``README.rst``). What the block
+netlist and parasitics stop at the slice's pins. This is release 1.0: both
+levels end their sign-off runs with the release bars in SIGNOFF PASS from a
+clean checkout of commit 51b89ad (``runs/signoff_clean_2.rst``), and every
+figure here comes from that build unless another run is named. What the block
 does at its ports is given in ``doc/interface.rst``, and this document
 gives what the chip must provide around it.
 
@@ -402,10 +401,10 @@ arrival needs that lag plus its hold time in wire delay.
 The engine ports keep the least room of the top. Each engine's worst port
 slacks on the signed-off layouts, and the window that the engine side must
 meet, are tabulated in the constraints document (Engine port window). In
-short, the block leaves 38.8 ps of setup (``eng7``, SS) and 14.0 ps of hold
-(``eng3``, FF) beyond the budgets, and that is all the skew between the
+short, the block leaves 5.2 ps of setup (``eng0``, SS) and 8.5 ps of hold
+(``eng7``, FF) beyond the budgets, and that is all the skew between the
 engines' clock and the block's that the chip's tree may spend
-(``runs/flat_timing_4.rst``).
+(``runs/flat_timing_5.rst``).
 
 Clocks
 ------
@@ -435,20 +434,22 @@ own, so each tree starts at the pin. The top's tree is built with a 15 ps
 skew bound and balances the slice pins against its own registers with each
 slice's insertion delay from the slice's Liberty view
 (``flow/pbf/cts.tcl``). Inside the slice the SRAM clock pins hang on an
-earlier branch, which leads their launching registers by 43.1 ps at SS and
-27.9 ps at FF (``runs/route_slice_4.rst``).
+earlier branch, which leads their launching registers by 54.4 ps at SS and
+33.8 ps at FF (``runs/route_slice_5.rst``). The registers that drive the
+crossbar selects hang on two leaves of their own, timed for the select
+budget (``doc/plan.rst``, Clock structure).
 
 The port budgets count from the mean arrival at the registers, so the chip's
 tree must bring the clock of the engine-side registers to the same arrival,
 within the window that the section above leaves. The mean insertion delay
 from each clock port to the top's registers, on the signed-off layout
-(``make flat-timing``, ``runs/flat_timing_4.rst``), is:
+(``make flat-timing``, ``runs/flat_timing_5.rst``), is:
 
 =========== ======== ======== ========
 Clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-core_clk    547.7    392.0    303.6
-ring_clk    475.2    340.4    263.4
+core_clk    565.2    401.9    309.0
+ring_clk    479.2    344.7    267.8
 =========== ======== ======== ========
 
 Reset
@@ -596,20 +597,20 @@ The power comes from the sign-off bench's workload, without glitch power.
 ========================================== ========== ====================== ===============================
 Level                                      Power (mW) Current per rail (mA)  Run
 ========================================== ========== ====================== ===============================
-pbf_slice                                  41.71      59.6                   ``runs/signoff_pbf_slice.txt``
-pbf, with each slice at 41.71 mW           359.96     514                    ``runs/signoff_pbf.txt``
+pbf_slice                                  41.75      59.6                   ``runs/signoff_pbf_slice.txt``
+pbf, with each slice at 41.75 mW           358.68     512                    ``runs/signoff_pbf.txt``
 ========================================== ========== ====================== ===============================
 
-The 514 mA enter through the VDD bumps and leave through the VSS bumps,
-about 5.7 mA a VDD bump and 6.1 mA a VSS bump on average. The block's
+The 512 mA enter through the VDD bumps and leave through the VSS bumps,
+about 5.6 mA a VDD bump and 6.1 mA a VSS bump on average. The block's
 2.5% of static drop per rail is shared as below (``doc/plan.rst``,
 ``signoff/*.limits.toml``):
 
 ========= ===== ======== =============================================
 Level     Share Measured Run
 ========= ===== ======== =============================================
-pbf_slice 1.0%  0.18%    ``runs/signoff_clean_1.rst``, 1.28 mV
-pbf       1.5%  1.40%    ``runs/signoff_clean_1.rst``, 9.77 mV
+pbf_slice 1.0%  0.19%    ``runs/signoff_clean_2.rst``, 1.33 mV
+pbf       1.5%  1.34%    ``runs/signoff_clean_2.rst``, 9.41 mV
 ========= ===== ======== =============================================
 
 The analysis holds every feed point at the ideal supply, so the drop in the
@@ -675,7 +676,7 @@ flops have no reset, and the reset synchronizer and distribution flops are
 on no chain. ``make scan-sim`` shifted a pattern through both slice chains
 and all ten top chains of the placed netlists, without timing. The shift
 mode is timed by each level's sign-off run and across the hierarchy by
-``make flat-timing`` (``runs/flat_timing_4.rst``). The sign-off's comparisons with the RTL hold
+``make flat-timing`` (``runs/flat_timing_5.rst``). The sign-off's comparisons with the RTL hold
 ``scan_en`` at 0 and leave the scan outputs out (``runs/signoff_pbf.txt``).
 
 What was not checked
@@ -690,8 +691,10 @@ What was not checked
 - DRC runs on a sample of windows (the sign-off command's own choice), and
   the kit has no antenna rules, so antennas are not checked. The deck ran
   on 36 of the slice's 156 windows and 330 of the top's 1,650. Markers in
-  rules that stock blocks break too are not judged (22,429 in 9 rules for
-  the slice, 290,130 in 15 rules for the top).
+  rules that stock blocks break too are not judged (22,250 in 10 rules for
+  the slice, 287,420 in 15 rules for the top). Review draws on other seeds
+  (``runs/drc_draws.rst``) were run on the frozen layouts, not on those of
+  the release.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins and no device was extracted. The top traced the slice to its
   pins only, and the SRAM is a black box taken as its LEF pins.

@@ -47,3 +47,10 @@ signoff,pbf,a9729c1,39,0,14,,0,3214,28491,make signoff from a clean checkout wit
 signoff,pbf_slice,3d51fe2,9,0,11,,0,8084,12593,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; see runs/signoff_clean_1.rst
 signoff,pbf,3d51fe2,39,0,14,,0,3214,28491,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; die-edge rows trimmed; record 17 of 17; see runs/signoff_clean_1.rst
 flat,pbf,3d51fe2,54,0,11,,,,,flat timing in func and shift at SS TT and FF in the clean-checkout build; see runs/flat_timing_4.rst
+route,pbf_slice,1f26e9e,-17,,9,,,,,ring node's change with the flow unchanged; router's timer after the ECO; select outputs miss (launch clocked 50 ps after the reference); see runs/route_slice_5.rst
+route,pbf_slice,a760a75,4,0,8,,,,,select registers on clock leaves of their own; router's timer after the ECO; see runs/route_slice_5.rst
+signoff,pbf_slice,a44d1d5,3,0,10,,0,2490,12966,whole run with --record after the ring node's change; SIGNOFF PASS 28 checks; see runs/route_slice_5.rst
+route,pbf,a44d1d5,6,0,10,,,,,top on the new slice views; router's timer after the ECO; the sign-off run then failed electrical (3 slews over 320 ps); see runs/route_top_4.rst
+route,pbf,e636599,6,0,10,,,,,ECO rounds on slew; the sign-off run then failed clocks (16 clock pins at 60.5 ps at TT); see runs/route_top_4.rst
+signoff,pbf,568b6ee,5,0,8,,0,2963,24665,whole run with --record on the twin clock leaf; SIGNOFF PASS 29 checks; see runs/route_top_4.rst
+flat,pbf,568b6ee,21,0,9,,,,,flat timing in func and shift at SS TT and FF; see runs/flat_timing_5.rst
