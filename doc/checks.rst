@@ -83,15 +83,15 @@ scan flops whose clock pin leads back, through buffers and clock gates, to
 ===== ====== ================================================ =============
 Level Chain  Expected length                                  Placed design
 ===== ====== ================================================ =============
-slice 0      scan flops on ``core_clk``                       4,335
-slice 1      scan flops on ``ring_clk``                       242
-top   0 to 7 slice chain 0                                    4,335
+slice 0      scan flops on ``core_clk``                       4,339
+slice 1      scan flops on ``ring_clk``                       247
+top   0 to 7 slice chain 0                                    4,339
 top   8      the top's scan flops on ``core_clk``             2,560
-top   9      the top's ring flops and 8 times slice chain 1   1,936
+top   9      the top's ring flops and 8 times slice chain 1   1,976
 ===== ====== ================================================ =============
 
 The placed design's lengths are those of ``make scan-sim`` in the sign-off
-build of ``runs/signoff_clean_1.rst``.
+build of ``runs/signoff_clean_2.rst``.
 
 Chain ``k`` is held unknown for its first 7k cycles. At the top, the cycle
 at which a slice's scan input turns known then tells which chain feeds it.

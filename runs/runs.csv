@@ -54,3 +54,5 @@ route,pbf,a44d1d5,6,0,10,,,,,top on the new slice views; router's timer after th
 route,pbf,e636599,6,0,10,,,,,ECO rounds on slew; the sign-off run then failed clocks (16 clock pins at 60.5 ps at TT); see runs/route_top_4.rst
 signoff,pbf,568b6ee,5,0,8,,0,2963,24665,whole run with --record on the twin clock leaf; SIGNOFF PASS 29 checks; see runs/route_top_4.rst
 flat,pbf,568b6ee,21,0,9,,,,,flat timing in func and shift at SS TT and FF; see runs/flat_timing_5.rst
+signoff,pbf_slice,51b89ad,3,0,10,,0,2490,12966,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; release 1.0; see runs/signoff_clean_2.rst
+signoff,pbf,51b89ad,5,0,8,,0,2963,24665,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; record 17 of 17; release 1.0; see runs/signoff_clean_2.rst
