@@ -396,32 +396,117 @@ views-check-test:
 	@grep "^PASS views:" $(VIEWS_TEST_DIR)/views.log
 	@echo "views-check failed the removed and the renamed pin, the flipped direction and the shrunk outline, as it must"
 
-# Coupling estimate of both routed levels with laypnr's own model, on each
-# level's sign-off netlist and parasitics at SS and FF. No sign-off check
-# analyses coupling, so the figures are recorded, not judged; a session
-# that stops or prints no figure fails.
+# Coupled timing with laypnr's coupling model, judged on each level alone
+# (the top on the slice's view of the same corner) and on the flat block.
+# A level is read from its routed database, the flat block from both
+# netlists, since laypnr holds one database a session. Each level is also
+# timed from its netlist, unjudged, to show what the flat session misses
+# without wires. Every session reads the sign-off runs' parasitics, they run
+# one at a time, and each is given as MODE:CORNER:CHECK.
 XTALK_DIR ?= $(CHECKS_DIR)/crosstalk
-XTALK_CORNERS ?= SS FF
+XTALK_SESSIONS ?= func:SS:setup func:FF:hold shift:FF:hold
+XTALK_THREADS ?= 3
+XTALK_SCOPES := pbf_slice pbf flat pbf_slice_netlist pbf_netlist
+XTALK_TEST_DIR := $(CHECKS_DIR)/crosstalk_test
 
-.PHONY: crosstalk
+xtalk_field = $(sort $(foreach session,$(XTALK_SESSIONS),$(word $(1),$(subst :, ,$(session)))))
+XTALK_INPUTS = $(SLICE_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb \
+  $(FLAT_SLICE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v \
+  $(foreach corner,$(call xtalk_field,2),$(TECH_DIR)/liberty_$(corner).txt \
+    $(SLICE_BUILD)/pbf_slice_$(call lowercase,$(corner)).lib \
+    $(FLAT_SLICE_RUN)/parasitics/$(corner).spef $(FLAT_TOP_RUN)/parasitics/$(corner).spef) \
+  $(foreach mode,$(call xtalk_field,1),constraints/pbf_slice_$(mode).sdc constraints/pbf_$(mode).sdc)
+
+.PHONY: crosstalk crosstalk-test
 
 crosstalk:
-	@mkdir -p $(XTALK_DIR)
-	@rm -f $(XTALK_DIR)/*.log
-	@for corner in $(XTALK_CORNERS); do \
-	  libs="$$(cat $(TECH_DIR)/liberty_$$corner.txt)"; \
-	  for level in pbf_slice pbf; do \
-	    build=$(SLICE_BUILD); run=$(FLAT_SLICE_RUN); extra=""; \
-	    if [ $$level = pbf ]; then build=$(TOP_BUILD); run=$(FLAT_TOP_RUN); extra=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; fi; \
-	    for file in $$build/6_final.odb $$run/parasitics/$$corner.spef $$extra; do \
-	      test -f $$file || { echo "FAIL crosstalk: $$file is missing"; exit 1; }; \
-	    done; \
-	    log=$(XTALK_DIR)/$${level}_$$corner.log; \
-	    THREADS=$(FLAT_THREADS) LIB_FILES="$$libs $$extra" ODB=$$build/6_final.odb SPEF=$$run/parasitics/$$corner.spef \
-	      SDC_FILE=constraints/$${level}_func.sdc DESIGN=$$level CORNER=$$corner \
-	      $(CHECK_PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $$log tools/crosstalk.tcl > /dev/null \
-	      || { tail -20 $$log; echo "FAIL crosstalk: the $$level session stopped at $$corner"; exit 1; }; \
-	    test "$$(grep -c '^crosstalk ' $$log)" -eq 4 || { echo "FAIL crosstalk: $$log has not four figures"; exit 1; }; \
-	    grep '^crosstalk ' $$log; \
-	  done; \
+	@for file in $(XTALK_INPUTS); do \
+	  test -f $$file || { echo "FAIL crosstalk: $$file is missing"; exit 1; }; \
 	done
+	@mkdir -p $(XTALK_DIR)
+	@rm -f $(XTALK_DIR)/*.log $(XTALK_DIR)/table.txt
+	@status=0; \
+	for session in $(XTALK_SESSIONS); do \
+	  IFS=: read -r mode corner check <<< "$$session"; \
+	  kit="$$(sed 's|^build/tech/|$(TECH_DIR)/|' $(TECH_DIR)/liberty_$$corner.txt)"; \
+	  view=$(SLICE_BUILD)/pbf_slice_$${corner,,}.lib; \
+	  slice_spef=$(FLAT_SLICE_RUN)/parasitics/$$corner.spef; top_spef=$(FLAT_TOP_RUN)/parasitics/$$corner.spef; \
+	  for scope in $(XTALK_SCOPES); do \
+	    case $$scope in \
+	      pbf_slice) inputs="DESIGN=pbf_slice ODB=$(SLICE_BUILD)/6_final.odb SPEF=$$slice_spef";; \
+	      pbf) inputs="DESIGN=pbf ODB=$(TOP_BUILD)/6_final.odb SPEF=$$top_spef";; \
+	      pbf_slice_netlist) inputs="DESIGN=pbf_slice NETLIST=$(FLAT_SLICE_RUN)/layout/final.v SPEF=$$slice_spef";; \
+	      pbf_netlist) inputs="DESIGN=pbf NETLIST=$(FLAT_TOP_RUN)/layout/final.v SPEF=$$top_spef";; \
+	      flat) inputs="SLICE_NETLIST=$(FLAT_SLICE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	        SLICE_SPEF=$$slice_spef TOP_SPEF=$$top_spef SLICE_SDC=constraints/pbf_slice_$$mode.sdc";; \
+	    esac; \
+	    libraries="$$kit"; sdc=constraints/pbf_$$mode.sdc; \
+	    case $$scope in pbf|pbf_netlist) libraries="$$kit $$view";; pbf_slice*) sdc=constraints/pbf_slice_$$mode.sdc;; esac; \
+	    log=$(XTALK_DIR)/$${scope}_$${mode}_$$corner.log; \
+	    env FLOW_DIR=flow THREADS=$(XTALK_THREADS) SCOPE=$$scope MODE=$$mode CORNER=$$corner CHECKS=$$check \
+	      LIB_FILES="$$libraries" SDC_FILE=$$sdc $$inputs \
+	      $(CHECK_PNR) -threads $(XTALK_THREADS) -no_splash -exit -log $$log tools/crosstalk.tcl > /dev/null \
+	      || { tail -5 $$log; echo "FAIL crosstalk: the $$scope session stopped in $$mode at $$corner"; status=1; }; \
+	  done; \
+	done; \
+	$(CHECK_PYTHON) scripts/crosstalk.py --logs $(XTALK_DIR) --sessions "$(XTALK_SESSIONS)" \
+	  --table $(XTALK_DIR)/table.txt || status=1; \
+	exit $$status
+
+# The release's own logs (tests/cases/crosstalk/release) must fail on their
+# nine coupled misses and on nothing else. Coupled setup at FF on the same
+# layouts (tests/cases/crosstalk/met) meets, so those logs must pass, and
+# fail again with a coupled miss, a garbled figure, a missing figure, a
+# session that did not finish and a slice netlist whose plain figure is not
+# that of the database. A run without the slice's FF parasitics must
+# stop before any session, so the other inputs are empty stand-ins.
+XTALK_CASES := tests/cases/crosstalk
+XTALK_RELEASE_SESSIONS := func:SS:setup func:FF:hold shift:FF:hold
+
+xtalk_judge = $(CHECK_PYTHON) scripts/crosstalk.py --logs
+
+crosstalk-test:
+	@rm -rf $(XTALK_TEST_DIR)
+	@inputs=$(XTALK_TEST_DIR)/inputs; \
+	mkdir -p $$inputs/tech $$inputs/slice $$inputs/top $$inputs/slice_run/layout $$inputs/slice_run/parasitics \
+	  $$inputs/top_run/layout $$inputs/top_run/parasitics; \
+	touch $$inputs/tech/liberty_{SS,FF}.txt $$inputs/slice/6_final.odb $$inputs/slice/pbf_slice_{ss,ff}.lib \
+	  $$inputs/top/6_final.odb $$inputs/slice_run/layout/final.v $$inputs/top_run/layout/final.v \
+	  $$inputs/slice_run/parasitics/SS.spef $$inputs/top_run/parasitics/{SS,FF}.spef; \
+	if $(MAKE) --no-print-directory crosstalk TECH_DIR=$$inputs/tech SLICE_BUILD=$$inputs/slice TOP_BUILD=$$inputs/top \
+	    FLAT_SLICE_RUN=$$inputs/slice_run FLAT_TOP_RUN=$$inputs/top_run XTALK_DIR=$(XTALK_TEST_DIR)/missing \
+	    > $(XTALK_TEST_DIR)/missing.log 2>&1; then \
+	  echo "crosstalk passed a slice run without its FF parasitics"; exit 1; \
+	elif grep "^FAIL crosstalk: $$inputs/slice_run/parasitics/FF.spef is missing" $(XTALK_TEST_DIR)/missing.log; then :; \
+	else tail -5 $(XTALK_TEST_DIR)/missing.log; echo "crosstalk failed the missing SPEF for another reason"; exit 1; fi
+	@if $(xtalk_judge) $(XTALK_CASES)/release --sessions "$(XTALK_RELEASE_SESSIONS)" > $(XTALK_TEST_DIR)/release.log 2>&1; then \
+	  echo "crosstalk passed the release's logs"; exit 1; \
+	fi
+	@test "$$(grep -c '^FAIL' $(XTALK_TEST_DIR)/release.log)" -eq 9 \
+	  && test "$$(grep -c -E '^FAIL crosstalk: (pbf_slice|pbf|flat) (func|shift) (SS|FF) (setup|hold) coupled -' \
+	    $(XTALK_TEST_DIR)/release.log)" -eq 9 \
+	  || { grep "^FAIL" $(XTALK_TEST_DIR)/release.log; echo "crosstalk did not fail the release's logs on their nine coupled misses alone"; exit 1; }
+	@$(xtalk_judge) $(XTALK_CASES)/met --sessions func:FF:setup > $(XTALK_TEST_DIR)/met.log 2>&1 \
+	  || { grep "^FAIL" $(XTALK_TEST_DIR)/met.log; echo "crosstalk failed the logs of $(XTALK_CASES)/met"; exit 1; }
+	@for fault in miss garbled missing unfinished mismatch; do mkdir -p $(XTALK_TEST_DIR)/$$fault; cp $(XTALK_CASES)/met/*.log $(XTALK_TEST_DIR)/$$fault/; done
+	@sed -i -E 's/^(crosstalk flat func FF coupling setup worst) [-0-9.]+ ps/\1 -3.0 ps/' $(XTALK_TEST_DIR)/miss/flat_func_FF.log
+	@sed -i -E 's/^(crosstalk pbf func FF coupling setup worst) [-0-9.]+ ps/\1 nan ps/' $(XTALK_TEST_DIR)/garbled/pbf_func_FF.log
+	@sed -i '/^crosstalk pbf_slice func FF plain setup /d' $(XTALK_TEST_DIR)/missing/pbf_slice_func_FF.log
+	@sed -i '/^crosstalk pbf_netlist func FF done$$/d' $(XTALK_TEST_DIR)/unfinished/pbf_netlist_func_FF.log
+	@sed -i -E 's/^(crosstalk pbf_slice_netlist func FF plain setup worst) [-0-9.]+ ps/\1 60.0 ps/' \
+	  $(XTALK_TEST_DIR)/mismatch/pbf_slice_netlist_func_FF.log
+	@for fault in miss garbled missing unfinished mismatch; do \
+	  if $(xtalk_judge) $(XTALK_TEST_DIR)/$$fault --sessions func:FF:setup > $(XTALK_TEST_DIR)/$$fault.log 2>&1; then \
+	    echo "crosstalk passed the $$fault logs"; exit 1; \
+	  fi; \
+	done
+	@grep "^FAIL crosstalk: flat func FF setup coupled -3.0 ps" $(XTALK_TEST_DIR)/miss.log \
+	  && grep "^FAIL crosstalk: .*unparsed line: crosstalk pbf func FF coupling setup worst nan ps" $(XTALK_TEST_DIR)/garbled.log \
+	  && grep "^FAIL crosstalk: .*pbf_func_FF.log: no coupling setup figure" $(XTALK_TEST_DIR)/garbled.log \
+	  && grep "^FAIL crosstalk: .*pbf_slice_func_FF.log: no plain setup figure" $(XTALK_TEST_DIR)/missing.log \
+	  && grep "^FAIL crosstalk: .*pbf_netlist_func_FF.log: the session did not finish" $(XTALK_TEST_DIR)/unfinished.log \
+	  && grep "^FAIL crosstalk: pbf_slice func FF setup plain +63.6 ps from the database, +60.0 ps from the netlist" \
+	    $(XTALK_TEST_DIR)/mismatch.log \
+	  || { echo "crosstalk failed the mutated logs for another reason"; exit 1; }
+	@echo "crosstalk failed the missing SPEF, the release's nine misses, the coupled miss, the garbled and the missing figure," \
+	  "the unfinished session and the mismatched netlist, as it must"
