@@ -4,8 +4,8 @@ Project checks
 The sign-off command judges the testbench, timing, power and the layout
 rules. It does not shift the scan chains, start the design from unknown
 values, read the threshold-voltage mix of a placed netlist, measure where
-the slices sit at the top or time the two levels flat. We hold those rules
-with five checks of our own.
+the slices sit at the top, time the two levels flat or time coupling
+between wires. We hold those rules with six checks of our own.
 Each prints a PASS or FAIL line for every figure it measures and exits
 non-zero on a failure, and also when a file, a tool or a line of its input
 can't be read or a run does not finish. Each has a test target that feeds it
@@ -53,12 +53,23 @@ reason. Logs and copies go to ``build/checks``.
      - ``make flat-timing-test``: a slice run without its SS parasitics,
        and the logs of ``tests/cases/flat_timing`` with one figure garbled
        and with a hold miss of 3 ps
+   * - ``make crosstalk``
+     - no negative coupled setup slack at SS, nor coupled hold slack at FF,
+       in the functional mode, and no negative coupled hold slack at FF in
+       scan shift, for each level alone and for the flat block
+     - each level's routed database, both routed netlists and each level's
+       parasitics from its own sign-off run
+     - ``make crosstalk-test``: a slice run without its FF parasitics, the
+       release's own logs, and logs that meet with a coupled miss, a
+       garbled figure, a missing figure, an unfinished session and a
+       netlist that is not the database's
 
 CI runs the first four and their tests on the RTL and the placed slice, in
 about 12 seconds. The top is not placed in CI, so its scan shift and figures
 run only by hand, in about 6 seconds more. Flat timing needs both sign-off
 runs, so it runs by hand or in ``make signoff`` (about 30 seconds for both
-corners), while CI runs its test, which needs neither.
+corners), while CI runs its test, which needs neither. The same holds for
+the coupling check, which takes about a minute.
 
 Scan shift
 ----------
@@ -204,3 +215,61 @@ before any session starts, and make exits with 2::
 The logs, with the worst paths of every group, and the table go to
 ``build/checks/flat``. ``FLAT_SLICE_RUN`` and ``FLAT_TOP_RUN`` name other
 sign-off runs.
+
+Coupling
+--------
+
+The layouts are closed on plain delays, and the sign-off command does not
+time coupling between wires. The router's timer can, with its own coupling
+model, which slows a late edge and hastens an early one by the share of the
+net's wire that runs beside others and by the neighbours whose switching
+windows overlap it. The check times every scope twice, first with plain
+delays and then with that model at its default strength, every other factor
+of the model held neutral, so that the difference is coupling alone. Slews
+and parasitics are the same in both.
+
+=============== ============================================================
+Scope           Read from
+=============== ============================================================
+``pbf_slice``   the slice's routed database, its SPEF and its own SDC
+``pbf``         the top's routed database, its SPEF and SDC, with the
+                slice's Liberty view of the same corner
+``flat``        both routed netlists and SPEFs with the top's SDC and the
+                slice's exceptions in every instance, as for flat timing
+=============== ============================================================
+
+Each scope runs in three sessions, and its coupled worst slack must be at
+least zero in each:
+
+========== ====== =====
+Mode       Corner Check
+========== ====== =====
+functional SS     setup
+functional FF     hold
+scan shift FF     hold
+========== ====== =====
+
+The databases and the netlists come from different folders, so the check
+also times each level from its sign-off netlist (``pbf_slice_netlist`` and
+``pbf_netlist``) and fails if its plain figure differs from the database's
+by more than 0.5 ps. Those two scopes are not judged otherwise. They show
+how far a session without wires, like the flat one, reads from a session
+with them. The flat block can only be read from netlists, because a session
+holds one database and a slice read as a block of the top's DEF becomes an
+abstract. Without wires the model takes coupling from the coupling
+capacitances in the SPEF alone, and with the database it also counts the
+routed wires. On the release layouts the slice from its netlist came within
+3.1 ps of its database, but the top lost 43.3 ps less at SS, on a spine
+wire into slice 4. The levels' own figures are therefore the ones to close,
+and the flat session adds the paths that cross the slice boundary.
+
+Every session prints one line per figure, for example::
+
+    crosstalk pbf func SS coupling setup worst -238.3 ps at g_slice[4].u_slice/bank_req_payload[43]
+
+The check fails on a negative coupled figure, a missing input, log or
+figure, a line that the judge (``scripts/crosstalk.py``) can't read and a
+session that did not finish. The judge writes a table of the plain and coupled figures with the
+worst coupled endpoint to ``build/checks/crosstalk/table.txt``, beside the
+logs with the worst paths. The release's layouts fail, as the run record
+Coupling as a judged check gives.

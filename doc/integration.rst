@@ -686,8 +686,9 @@ What was not checked
   without it. At the top the router's repair against coupling is turned
   off (``tools/pnr_top.tcl``), because at the first global route it put
   25,562 buffers on 13,175 nets and the route overflowed. ``make
-  crosstalk`` estimates it with the router's own coupling model
-  (``runs/crosstalk_2.rst``), and the estimate is not judged.
+  crosstalk`` times it with the router's own coupling model and judges it
+  at each level and on the flat block. The release layouts fail it (run
+  record Coupling as a judged check).
 - DRC runs on a sample of windows (the sign-off command's own choice), and
   the kit has no antenna rules, so antennas are not checked. The deck ran
   on 36 of the slice's 156 windows and 330 of the top's 1,650. Markers in

@@ -56,6 +56,7 @@ step scan-slice make scan-sim-slice scan-sim-test
 step vt-mix make vt-mix vt-mix-test
 step figures-slice make floorplan-figures floorplan-figures-test-slice FIGURES_TOP_DEF=
 step flat-timing-test make flat-timing-test
+step crosstalk-test make crosstalk-test
 step drc-draws-test make drc-draws-test
 
 # Cells and Vt mix of both levels, and the check's own refusal of an SLVT cell
