@@ -510,3 +510,68 @@ crosstalk-test:
 	  || { echo "crosstalk failed the mutated logs for another reason"; exit 1; }
 	@echo "crosstalk failed the missing SPEF, the release's nine misses, the coupled miss, the garbled and the missing figure," \
 	  "the unfinished session and the mismatched netlist, as it must"
+
+# Causes of the coupled misses. Each level's worst coupled paths, setup at
+# SS and hold at FF, are timed again without coupling, and the nets that
+# carry the added time are listed with their wires, neighbours and
+# switching windows. Each level is also timed plain against its sign-off
+# run's written constraints, once as the router times gates whose inputs
+# carry one signal and once with each input apart, as the sign-off timer
+# does, for the comparison of the two timers. The builds are variables, so
+# that the target can read the release build. CAUSES_JOINT_INPUTS=0 also
+# times the coupled sessions with each input apart.
+CAUSES_DIR ?= $(CHECKS_DIR)/crosstalk_causes
+CAUSES_SLICE_BUILD ?= $(SLICE_BUILD)
+CAUSES_TOP_BUILD ?= $(TOP_BUILD)
+CAUSES_SIGNOFF ?= $(SIGNOFF_DIR)
+CAUSES_TECH ?= $(TECH_DIR)
+CAUSES_PATHS ?= 20
+CAUSES_NETS ?= 4
+CAUSES_THREADS ?= 3
+CAUSES_JOINT_INPUTS ?=
+
+.PHONY: crosstalk-causes
+
+# $(1) level, $(2) label, then the session's own variables
+define causes_session
+	$(CHECK_PNR) -threads $(CAUSES_THREADS) -no_splash -exit -log $(CAUSES_DIR)/$(1)_$(2).log \
+	  tools/crosstalk_causes.tcl > /dev/null \
+	  || { tail -20 $(CAUSES_DIR)/$(1)_$(2).log; echo "FAIL crosstalk causes: the $(1) session stopped at $(2)"; exit 1; }
+endef
+
+crosstalk-causes:
+	@for corner in SS FF; do \
+	  for file in $(CAUSES_TECH)/liberty_$$corner.txt $(CAUSES_SLICE_BUILD)/pbf_slice_$${corner,,}.lib; do \
+	    test -f $$file || { echo "FAIL crosstalk causes: $$file is missing"; exit 1; }; \
+	  done; \
+	  for level in pbf_slice pbf; do \
+	    for file in $(CAUSES_SIGNOFF)/$$level/parasitics/$$corner.spef $(CAUSES_SIGNOFF)/$$level/timing/func/$$corner/effective.sdc \
+	      $(CAUSES_SIGNOFF)/$$level/timing/func/$$corner/sta.tsv; do \
+	      test -f $$file || { echo "FAIL crosstalk causes: $$file is missing"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	@test -f $(CAUSES_SLICE_BUILD)/6_final.odb || { echo "FAIL crosstalk causes: no slice layout"; exit 1; }
+	@test -f $(CAUSES_TOP_BUILD)/6_final.odb || { echo "FAIL crosstalk causes: no top layout"; exit 1; }
+	@mkdir -p $(CAUSES_DIR)
+	@rm -f $(CAUSES_DIR)/*.log $(CAUSES_DIR)/*.tsv $(CAUSES_DIR)/report.txt
+	@for corner in SS FF; do \
+	  check=setup; [ $$corner = SS ] || check=hold; \
+	  libs="$$(sed 's|^build/tech/|$(CAUSES_TECH)/|' $(CAUSES_TECH)/liberty_$$corner.txt)"; \
+	  for level in pbf_slice pbf; do \
+	    build=$(CAUSES_SLICE_BUILD); extra=""; \
+	    if [ $$level = pbf ]; then build=$(CAUSES_TOP_BUILD); extra=$(CAUSES_SLICE_BUILD)/pbf_slice_$${corner,,}.lib; fi; \
+	    export THREADS=$(CAUSES_THREADS) LIB_FILES="$$libs $$extra" ODB=$$build/6_final.odb \
+	      SPEF=$(CAUSES_SIGNOFF)/$$level/parasitics/$$corner.spef; \
+	    OUT=$(CAUSES_DIR)/$${level}_$$corner.tsv SDC_FILE=constraints/$${level}_func.sdc CHECK=$$check PATHS=$(CAUSES_PATHS) \
+	      $(if $(CAUSES_JOINT_INPUTS),JOINT_INPUTS=$(CAUSES_JOINT_INPUTS)) \
+	      $(call causes_session,$${level},$$corner); \
+	    export SIGNOFF_SDC=$(CAUSES_SIGNOFF)/$$level/timing/func/$$corner/effective.sdc; \
+	    OUT=$(CAUSES_DIR)/$${level}_$${corner}_signoff_sdc.tsv $(call causes_session,$${level},$${corner}_signoff_sdc); \
+	    OUT=$(CAUSES_DIR)/$${level}_$${corner}_signoff_sdc_apart.tsv JOINT_INPUTS=0 \
+	      $(call causes_session,$${level},$${corner}_signoff_sdc_apart); \
+	    unset SIGNOFF_SDC; \
+	  done; \
+	done
+	$(CHECK_PYTHON) scripts/crosstalk_causes.py --dir $(CAUSES_DIR) --nets $(CAUSES_NETS) \
+	  --signoff pbf_slice=$(CAUSES_SIGNOFF)/pbf_slice --signoff pbf=$(CAUSES_SIGNOFF)/pbf --report $(CAUSES_DIR)/report.txt
