@@ -405,6 +405,8 @@ views-check-test:
 # one at a time, and each is given as MODE:CORNER:CHECK.
 XTALK_DIR ?= $(CHECKS_DIR)/crosstalk
 XTALK_SESSIONS ?= func:SS:setup func:FF:hold shift:FF:hold
+# Misses listed there stay open and pass; a listed item that meets fails
+XTALK_PENDING ?= signoff/pending
 XTALK_THREADS ?= 3
 XTALK_SCOPES := pbf_slice pbf flat pbf_slice_netlist pbf_netlist
 XTALK_TEST_DIR := $(CHECKS_DIR)/crosstalk_test
@@ -450,13 +452,14 @@ crosstalk:
 	  done; \
 	done; \
 	$(CHECK_PYTHON) scripts/crosstalk.py --logs $(XTALK_DIR) --sessions "$(XTALK_SESSIONS)" \
-	  --table $(XTALK_DIR)/table.txt || status=1; \
+	  --table $(XTALK_DIR)/table.txt --pending $(XTALK_PENDING) || status=1; \
 	exit $$status
 
 # The release's own logs (tests/cases/crosstalk/release) must fail on their
-# nine coupled misses and on nothing else. Coupled setup at FF on the same
+# nine coupled misses and on nothing else, and keep them open once a
+# pending list names them. Coupled setup at FF on the same
 # layouts (tests/cases/crosstalk/met) meets, so those logs must pass, and
-# fail again with a coupled miss, a garbled figure, a missing figure, a
+# fail again with a pending row that names a figure that meets, a coupled miss, a garbled figure, a missing figure, a
 # session that did not finish and a slice netlist whose plain figure is not
 # that of the database. A run without the slice's FF parasitics must
 # stop before any session, so the other inputs are empty stand-ins.
@@ -486,6 +489,17 @@ crosstalk-test:
 	  && test "$$(grep -c -E '^FAIL crosstalk: (pbf_slice|pbf|flat) (func|shift) (SS|FF) (setup|hold) coupled -' \
 	    $(XTALK_TEST_DIR)/release.log)" -eq 9 \
 	  || { grep "^FAIL" $(XTALK_TEST_DIR)/release.log; echo "crosstalk did not fail the release's logs on their nine coupled misses alone"; exit 1; }
+	@for scope in pbf_slice pbf flat; do for session in $(XTALK_RELEASE_SESSIONS); do \
+	  echo "crosstalk/$$scope/$${session//://} coupled miss of the release layouts"; done; done > $(XTALK_TEST_DIR)/pending
+	@$(xtalk_judge) $(XTALK_CASES)/release --sessions "$(XTALK_RELEASE_SESSIONS)" --pending $(XTALK_TEST_DIR)/pending \
+	    > $(XTALK_TEST_DIR)/listed.log 2>&1 && grep -q "^OPEN crosstalk: 9 listed misses" $(XTALK_TEST_DIR)/listed.log \
+	  || { grep -E "^(FAIL|OPEN)" $(XTALK_TEST_DIR)/listed.log; echo "crosstalk did not keep the nine listed misses open"; exit 1; }
+	@echo "crosstalk/flat/func/FF/setup listed although it meets" > $(XTALK_TEST_DIR)/stale
+	@if $(xtalk_judge) $(XTALK_CASES)/met --sessions func:FF:setup --pending $(XTALK_TEST_DIR)/stale > $(XTALK_TEST_DIR)/stale.log 2>&1; then \
+	  echo "crosstalk passed a listed item that meets"; exit 1; \
+	fi
+	@grep "^FAIL crosstalk: crosstalk/flat/func/FF/setup meets but is listed" $(XTALK_TEST_DIR)/stale.log \
+	  || { echo "crosstalk failed the stale row for another reason"; exit 1; }
 	@$(xtalk_judge) $(XTALK_CASES)/met --sessions func:FF:setup > $(XTALK_TEST_DIR)/met.log 2>&1 \
 	  || { grep "^FAIL" $(XTALK_TEST_DIR)/met.log; echo "crosstalk failed the logs of $(XTALK_CASES)/met"; exit 1; }
 	@for fault in miss garbled missing unfinished mismatch; do mkdir -p $(XTALK_TEST_DIR)/$$fault; cp $(XTALK_CASES)/met/*.log $(XTALK_TEST_DIR)/$$fault/; done
@@ -508,8 +522,8 @@ crosstalk-test:
 	  && grep "^FAIL crosstalk: pbf_slice func FF setup plain +63.6 ps from the database, +60.0 ps from the netlist" \
 	    $(XTALK_TEST_DIR)/mismatch.log \
 	  || { echo "crosstalk failed the mutated logs for another reason"; exit 1; }
-	@echo "crosstalk failed the missing SPEF, the release's nine misses, the coupled miss, the garbled and the missing figure," \
-	  "the unfinished session and the mismatched netlist, as it must"
+	@echo "crosstalk failed the missing SPEF, the release's nine misses, the stale row, the coupled miss, the garbled and the" \
+	  "missing figure, the unfinished session and the mismatched netlist, and kept the listed misses open, as it must"
 
 # Causes of the coupled misses. Each level's worst coupled paths, setup at
 # SS and hold at FF, are timed again without coupling, and the nets that
