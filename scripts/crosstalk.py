@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--sessions", required=True,
                         help="sessions as MODE:CORNER:CHECK, separated by spaces")
     parser.add_argument("--table", help="file for the table of figures")
+    parser.add_argument("--pending", help="list of open items; its crosstalk/SCOPE/MODE/CORNER/CHECK rows "
+                                          "name misses that stay open")
     args = parser.parse_args()
 
     failures = []
@@ -80,8 +82,9 @@ def main():
             rows.append((scope, mode, corner, check, plain, coupled, end))
             plain_figures[(scope, mode, corner, check)] = plain
             if scope in JUDGED:
-                verdicts.append((coupled >= 0, f"{scope} {mode} {corner} {check} coupled {coupled:+.1f} ps "
-                                               f"(plain {plain:+.1f} ps) at {end}"))
+                verdicts.append((coupled >= 0, f"crosstalk/{scope}/{mode}/{corner}/{check}",
+                                 f"{scope} {mode} {corner} {check} coupled {coupled:+.1f} ps "
+                                 f"(plain {plain:+.1f} ps) at {end}"))
 
     for (scope, mode, corner, check), plain in plain_figures.items():
         netlist = plain_figures.get((f"{scope}_netlist", mode, corner, check))
@@ -100,13 +103,38 @@ def main():
     if args.table:
         Path(args.table).write_text(table)
 
-    for passed, text in verdicts:
-        print(("PASS" if passed else "FAIL") + " crosstalk: " + text)
+    # A listed miss stays open; a listed item that meets must leave the list
+    listed = {}
+    if args.pending and Path(args.pending).is_file():
+        for line in Path(args.pending).read_text().splitlines():
+            fields = line.split(None, 1)
+            if not fields or not fields[0].startswith("crosstalk/"):
+                continue
+            if len(fields) < 2 or not fields[1].strip():
+                failures.append(f"{args.pending}: {fields[0]} gives no reason")
+            listed[fields[0]] = True
+    keys = {key for _, key, _ in verdicts}
+    for key in sorted(set(listed) - keys):
+        failures.append(f"{args.pending}: {key} names no judged figure")
+
+    opened = 0
+    missed = 0
+    for passed, key, text in verdicts:
+        if passed:
+            print("PASS crosstalk: " + text)
+            if key in listed:
+                failures.append(f"{key} meets but is listed in {args.pending}: drop the row")
+        elif key in listed:
+            print("OPEN crosstalk: " + text)
+            opened += 1
+        else:
+            print("FAIL crosstalk: " + text)
+            missed += 1
     for text in failures:
         print(f"FAIL crosstalk: {text}")
-    if failures or not verdicts or not all(passed for passed, _ in verdicts):
+    if failures or missed or not verdicts:
         return 1
-    print("PASS crosstalk")
+    print("OPEN crosstalk: {} listed misses".format(opened) if opened else "PASS crosstalk")
     return 0
 
 
