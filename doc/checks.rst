@@ -269,7 +269,14 @@ Every session prints one line per figure, for example::
 
 The check fails on a negative coupled figure, a missing input, log or
 figure, a line that the judge (``scripts/crosstalk.py``) can't read and a
-session that did not finish. The judge writes a table of the plain and coupled figures with the
-worst coupled endpoint to ``build/checks/crosstalk/table.txt``, beside the
-logs with the worst paths. The release's layouts fail, as the run record
-Coupling as a judged check gives.
+session that did not finish. The judge writes a table of the plain and
+coupled figures with the worst coupled endpoint to
+``build/checks/crosstalk/table.txt``, beside the logs with the worst paths.
+
+A miss that ``signoff/pending`` names as ``crosstalk/SCOPE/MODE/CORNER/CHECK``
+with a reason stays open: the judge prints it as OPEN and the check passes,
+as the sign-off command does with its own pending rows. A listed figure that
+meets fails the check until its row is dropped, and a row that names no
+judged figure fails too. The release's layouts miss all nine figures, as the
+run record Coupling as a judged check gives, and each is listed with what
+limits it (``runs/crosstalk_5.rst``).

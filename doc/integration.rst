@@ -687,8 +687,12 @@ What was not checked
   off (``tools/pnr_top.tcl``), because at the first global route it put
   25,562 buffers on 13,175 nets and the route overflowed. ``make
   crosstalk`` times it with the router's own coupling model and judges it
-  at each level and on the flat block. The release layouts fail it (run
-  record Coupling as a judged check).
+  at each level and on the flat block. The release layouts fail all nine
+  figures (run record Coupling as a judged check), which are listed as open
+  with what limits each. Layout attempts with the router closing on coupled
+  timing did not keep the release's plain margins (``runs/crosstalk_5.rst``);
+  the chip team should read the coupled figures as the block's largest
+  risk.
 - DRC runs on a sample of windows (the sign-off command's own choice), and
   the kit has no antenna rules, so antennas are not checked. The deck ran
   on 36 of the slice's 156 windows and 330 of the top's 1,650. Markers in

@@ -56,3 +56,14 @@ signoff,pbf,568b6ee,5,0,8,,0,2963,24665,whole run with --record on the twin cloc
 flat,pbf,568b6ee,21,0,9,,,,,flat timing in func and shift at SS TT and FF; see runs/flat_timing_5.rst
 signoff,pbf_slice,51b89ad,3,0,10,,0,2490,12966,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; release 1.0; see runs/signoff_clean_2.rst
 signoff,pbf,51b89ad,5,0,8,,0,2963,24665,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; record 17 of 17; release 1.0; see runs/signoff_clean_2.rst
+crosstalk,pbf_slice,51b89ad,-204,,-14,,,,,coupled timing of the release layout by the router's model; listed as open; see runs/crosstalk_4.rst
+crosstalk,pbf,51b89ad,-238,,-32,,,,,coupled timing of the release layout by the router's model; listed as open; see runs/crosstalk_4.rst
+crosstalk,flat,51b89ad,-225,,-27,,,,,coupled timing of both release layouts flat; listed as open; see runs/crosstalk_4.rst
+global_route,pbf_slice,0e10a11,-3167,,,5198,,,,coupled attempt 1: coupled timing from placement; overflow; see runs/crosstalk_5.rst
+eco,pbf_slice,84c7b83,-199,,3,,,,,coupled attempt 2: routed repair on coupled timing on the release layout; router's figures; see runs/crosstalk_5.rst
+detail_route,pbf_slice,1a6980f,,,,,2218,,,coupled attempt 3: SRAM fan-out by channel without repair of limits at global route; see runs/crosstalk_5.rst
+eco,pbf_slice,1a6980f,-596,-21390,4,,0,8495,,coupled attempt 4 as committed; router's coupled figures; see runs/crosstalk_5.rst
+global_route,pbf,0e10a11,-376,,-51,overflow,,,,coupled attempt 1: coupled timing and noise repair from placement; 17335 buffers; see runs/crosstalk_5.rst
+eco,pbf,84c7b83,-242,,1,,,,,coupled attempt 2: routed repair on coupled timing on the release layout; router's figures; see runs/crosstalk_5.rst
+eco,pbf,49ddf93,-71,,3,0,0,,,coupled attempt 3; router's coupled figures; plain sign-off setup -11.8 ps at eng3_rsp_ready; see runs/crosstalk_5.rst
+eco,pbf,c9deda1,-137,,-45,0,0,,,coupled attempt 4; router's coupled figures; plain sign-off setup +0.7 ps and hold +11.8 ps; see runs/crosstalk_5.rst
