@@ -126,6 +126,28 @@ frozen layouts. The slice's engine-input paths came out longer after the
 ring node's change (``runs/route_slice_5.rst``), and the slice's own budget
 of 600 ps does not hold them to what the top needs.
 
+With coupling counted by the router's model at its default strength, the
+same layout reads the window below (``make crosstalk`` on the release build,
+``runs/crosstalk_4.rst``; the plain figures of that run equal the table
+above). Every engine's input setup goes negative, by 12.7 to 43.7 ps, while
+input hold keeps 5.7 ps or more. Coupling on the wires into the slices
+takes more than the window holds, so closing it needs the engine inputs to
+end at registers inside the slice (``runs/crosstalk_5.rst``).
+
+====== ============ =========== ============= ============
+Engine Input setup  Input hold  Output setup  Output hold
+       SS (ps)      FF (ps)     SS (ps)       FF (ps)
+====== ============ =========== ============= ============
+0      -43.7        +17.1       +106.2        +47.3
+1      -13.9        +11.6       +135.6        +41.7
+2      -19.8        +13.8       +116.7        +49.6
+3      -16.9        +5.8        +130.1        +51.1
+4      -27.9        +15.2       +111.8        +48.1
+5      -12.7        +11.4       +146.9        +36.8
+6      -13.1        +15.7       +123.1        +50.1
+7      -17.2        +5.7        +129.9        +50.8
+====== ============ =========== ============= ============
+
 Slice ports
 -----------
 
