@@ -137,7 +137,9 @@ The tries are on the branch ``coupled-attempts`` of this repository: the
 top's third try at commit 49ddf93, its fourth at c9deda1, and the slice's
 fourth at 1a6980f, whose settings ``sram_fanout_pins`` and
 ``route_repair_limits`` give its third. The first tries are release 1.0's
-flow with the router's settings of commit 0e10a11 applied from placement.
+flow with ``tools/pnr_aim.tcl`` of commit 0e10a11 sourced at every stage
+from placement, at the top beside the release's port-buffer setting and
+with noise repair left on.
 
 What limits the rest is design, not the flow. The engine input window at the
 top is about 14 ps wide on plain delays, and coupling moves those wires by
