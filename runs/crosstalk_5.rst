@@ -84,6 +84,9 @@ release 1.0                       +0.0 plain   -281.1 /     +5.3 / +8.4
    after placement, area price                  +3.4         eng3_rsp_ready
 4. as 3, hold repair on plain     -231.1       -137.5 /     +0.7 / +11.8
    delays with the 12 ps margin                -44.8
+5. release layout, hold repair                 -274.4 /     +5.0 / +10.3
+   on coupled timing alone,                    0.0          (router)
+   engine port paths kept
 ================================= ============ ============ ===============
 
 After ECO gives coupled setup / hold from the router's own extraction, the
@@ -120,6 +123,32 @@ run's parasitics.
    +0.7 ps at ``eng7_req_valid``, under release 1.0's +5.3 ps, and coupled
    hold fell to -44.8 ps.
 
+5. Hold repair alone, on coupled timing with margin 0, on the routed
+   release database after its ECO (``flow/pbf/hold_eco.tcl`` on the branch
+   ``coupled-hold``, on three threads). Every net from an engine port through
+   its port buffers to the slice pins was kept with its cells, since the
+   third try had lost the engine window there. The router's extraction read
+   coupled hold at -61.2 ps before the repair (``make crosstalk`` reads
+   -31.5 ps from the sign-off parasitics), with 398 ends below zero: 388 of
+   them the pass-through's first stage, the other 10 scan inputs of
+   crossbar registers. The repair put 1,255 hold cells on them, the incremental
+   route ended with no violation, and coupled hold read 0.0 ps with no end
+   below zero. Coupled setup stayed at -274.4 ps (-275.5 before). On plain
+   delays the router read setup +5.0 ps, against +5.2 ps before, at
+   ``eng0_rsp_ready`` into slice 0, whose cells and wires the stage had kept;
+   hold stayed +10.3 ps. This try closes the top's hold class in the
+   router's reading. The hold cells cost nothing in coupled setup, but the
+   0.2 ps of plain setup that the engine port lost through the rerouted
+   wires around it would, if the sign-off reads the same shift, take its
+   +5.3 ps below release 1.0's. It was not taken into release 1.1: the
+   sign-off's plain and coupled readings of it were not made, and the top
+   would need its sign-off run, its record and four new DRC review draws
+   (each about 1.9 hours on four cores) again. It is the first candidate
+   for the next layout of the top, with the engine port's wires fixed
+   before the incremental route. The stage as committed rebuilt the try's
+   database byte for byte from the release build's ECO database
+   (``make hold-eco-top`` on that branch).
+
 The remaining coupled setup misses of tries 3 and 4 are the crossbar grants
 into the slices (``src_ready``, down to -133.7 ps in try 4), the
 pass-through's first stage, the scan ports in the functional mode
@@ -139,7 +168,9 @@ fourth at 1a6980f, whose settings ``sram_fanout_pins`` and
 ``route_repair_limits`` give its third. The first tries are release 1.0's
 flow with ``tools/pnr_aim.tcl`` of commit 0e10a11 sourced at every stage
 from placement, at the top beside the release's port-buffer setting and
-with noise repair left on.
+with noise repair left on. The top's fifth try is the stage of the branch
+``coupled-hold`` at commit e6f610a, run on a copy of the release build's
+ECO database.
 
 What limits the rest is design, not the flow. The engine input window at the
 top is about 14 ps wide on plain delays, and coupling moves those wires by

@@ -67,3 +67,4 @@ global_route,pbf,0e10a11,-376,,-51,overflow,,,,coupled attempt 1: coupled timing
 eco,pbf,84c7b83,-242,,1,,,,,coupled attempt 2: routed repair on coupled timing on the release layout; router's figures; see runs/crosstalk_5.rst
 eco,pbf,49ddf93,-71,,3,0,0,,,coupled attempt 3; router's coupled figures; plain sign-off setup -11.8 ps at eng3_rsp_ready; see runs/crosstalk_5.rst
 eco,pbf,c9deda1,-137,,-45,0,0,,,coupled attempt 4; router's coupled figures; plain sign-off setup +0.7 ps and hold +11.8 ps; see runs/crosstalk_5.rst
+eco,pbf,e6f610a,-274,,0,,0,,,coupled attempt 5: hold repair alone on coupled timing on the release layout; 1255 hold cells; router's figures; plain setup +5.0 ps by the router; see runs/crosstalk_5.rst
