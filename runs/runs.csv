@@ -30,7 +30,7 @@ cts,pbf,8172ff5-dirty,3,0,13,,,124125,24620,routed slice views; port rows and a 
 groute,pbf,8172ff5-dirty,-52,-471,13,0,,124354,27524,after repair on the global routes; 4029 gcell edges over the adjusted capacity with free tracks; tightest gcell 112%; area includes slices
 route,pbf,8172ff5-dirty,-28,,2,,0,,,detailed route in 67 s on 6 threads; 931747 um of wire; router's own extraction
 eco,pbf,8172ff5-dirty,1,0,13,,0,124406,28340,one round of repair on extracted wires with a 12 ps hold margin; 3532 hold cells; handshakes +41 (request) and +73 (response); see runs/route_top_2.rst
-signoff,pbf,8172ff5-dirty,1,0,12,,0,3185,28340,timing and layout groups pass (setup +1.4 ps at eng6_rsp_ready; drop 0.91%); function, logic, project and decks not run; area is the top's own cells
+signoff,pbf,8172ff5-dirty,1,0,12,,0,3185,28340,"timing and layout groups pass (setup +1.4 ps at eng6_rsp_ready; drop 0.91%); function, logic, project and decks not run; area is the top's own cells"
 signoff,pbf_slice,8172ff5-dirty,-91,-3126,11,,0,8127,13621,second whole run; ring chain ends on held[11]; bare inputs buffered in the ECO; route re-run closes one short; fails slack and ring_out_valid without a buffer
 signoff,pbf_slice,8172ff5-dirty,-91,-3126,11,,0,8127,13622,third whole run; every port buffered; fails only slack on the handshake loop and record
 signoff,pbf_slice,8172ff5-dirty,-69,-1407,-1,,0,8125,13603,fourth whole run; delay cells taken off the failing grant paths; hold missed by 1.2 ps at ff
@@ -68,3 +68,5 @@ eco,pbf,84c7b83,-242,,1,,,,,coupled attempt 2: routed repair on coupled timing o
 eco,pbf,49ddf93,-71,,3,0,0,,,coupled attempt 3; router's coupled figures; plain sign-off setup -11.8 ps at eng3_rsp_ready; see runs/crosstalk_5.rst
 eco,pbf,c9deda1,-137,,-45,0,0,,,coupled attempt 4; router's coupled figures; plain sign-off setup +0.7 ps and hold +11.8 ps; see runs/crosstalk_5.rst
 eco,pbf,e6f610a,-274,,0,,0,,,coupled attempt 5: hold repair alone on coupled timing on the release layout; 1255 hold cells; router's figures; plain setup +5.0 ps by the router; see runs/crosstalk_5.rst
+signoff,pbf_slice,64bc890,3,0,10,,0,2490,12966,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; release 1.1; layout byte for byte release 1.0's; coupled check nine listed misses open; see runs/signoff_clean_3.rst
+signoff,pbf,64bc890,5,0,8,,0,2963,24665,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; record 17 of 17; release 1.1; layout byte for byte release 1.0's; see runs/signoff_clean_3.rst
