@@ -132,7 +132,9 @@ same layout reads the window below (``make crosstalk`` on the release build,
 above). Every engine's input setup goes negative, by 12.7 to 43.7 ps, while
 input hold keeps 5.7 ps or more. Coupling on the wires into the slices
 takes more than the window holds, so closing it needs the engine inputs to
-end at registers inside the slice (``runs/crosstalk_5.rst``).
+end at registers inside the slice (``runs/crosstalk_5.rst``). Release 1.1's
+clean build has this layout byte for byte, and its coupled step read the
+same worst figures (``runs/signoff_clean_3.rst``).
 
 ====== ============ =========== ============= ============
 Engine Input setup  Input hold  Output setup  Output hold

@@ -4,10 +4,14 @@ Integration
 Honolulu-PBF goes into the chip as one block, the top (``pbf``), which holds
 eight copies of the slice (``pbf_slice``) in two rows around a spine. The
 chip places only the top. The slice's views come with it, because the top's
-netlist and parasitics stop at the slice's pins. This is release 1.0: both
+netlist and parasitics stop at the slice's pins. This is release 1.1: both
 levels end their sign-off runs with the release bars in SIGNOFF PASS from a
-clean checkout of commit 51b89ad (``runs/signoff_clean_2.rst``), and every
-figure here comes from that build unless another run is named. What the block
+clean checkout of commit 64bc890 (``runs/signoff_clean_3.rst``), and every
+figure here comes from that build unless another run is named. Its RTL,
+netlists, layouts and views are byte for byte those of release 1.0 (commit
+51b89ad, ``runs/signoff_clean_2.rst``); what 1.1 adds is the judged coupled
+timing, whose nine figures all miss and are listed as open (What was not
+checked). What the block
 does at its ports is given in ``doc/interface.rst``, and this document
 gives what the chip must provide around it.
 
@@ -609,9 +613,14 @@ about 5.6 mA a VDD bump and 6.1 mA a VSS bump on average. The block's
 ========= ===== ======== =============================================
 Level     Share Measured Run
 ========= ===== ======== =============================================
-pbf_slice 1.0%  0.19%    ``runs/signoff_clean_2.rst``, 1.33 mV
-pbf       1.5%  1.34%    ``runs/signoff_clean_2.rst``, 9.41 mV
+pbf_slice 1.0%  0.19%    ``runs/signoff_clean_3.rst``, 1.33 mV
+pbf       1.5%  1.40%    ``runs/signoff_clean_3.rst``, 9.77 mV
 ========= ===== ======== =============================================
+
+Release 1.0's documents gave the top 1.34% (9.41 mV), from the run at
+commit 51b89ad that wrote the record. Every clean build of the same layout
+since, release 1.1's among them, read 1.40% with the same power, and the
+cause of the difference was not traced.
 
 The analysis holds every feed point at the ideal supply, so the drop in the
 bumps, the package and the board comes on top of these figures.
@@ -682,24 +691,28 @@ mode is timed by each level's sign-off run and across the hierarchy by
 What was not checked
 --------------------
 
-- Crosstalk. No sign-off check analyses it, and the layouts were closed
-  without it. At the top the router's repair against coupling is turned
-  off (``tools/pnr_top.tcl``), because at the first global route it put
-  25,562 buffers on 13,175 nets and the route overflowed. ``make
-  crosstalk`` times it with the router's own coupling model and judges it
-  at each level and on the flat block. The release layouts fail all nine
-  figures (run record Coupling as a judged check), which are listed as open
-  with what limits each. Layout attempts with the router closing on coupled
-  timing did not keep the release's plain margins (``runs/crosstalk_5.rst``);
-  the chip team should read the coupled figures as the block's largest
-  risk.
+- Crosstalk. The sign-off command does not analyse it, and the layouts were
+  closed without it. At the top the router's repair against coupling is
+  turned off (``tools/pnr_top.tcl``), because at the first global route it
+  put 25,562 buffers on 13,175 nets and the route overflowed. ``make
+  crosstalk``, a step of ``make signoff``, times both levels with the
+  router's own coupling model and judges setup at SS and hold at FF at each
+  level and on the flat block. The release layouts fail all nine figures:
+  setup -203.9 ps and hold -14.2 ps in the slice, -238.3 ps and -31.5 ps at
+  the top, -225.1 ps and -26.7 ps flat (``runs/crosstalk_4.rst``). They are
+  listed as open with what limits each. Layout attempts with the router
+  closing on coupled timing did not keep the release's plain margins
+  (``runs/crosstalk_5.rst``), and the cures are RTL changes not yet made.
+  The chip team should read the coupled figures as the block's largest
+  risk. Glitches on quiet nets are not analysed by any tool here.
 - DRC runs on a sample of windows (the sign-off command's own choice), and
   the kit has no antenna rules, so antennas are not checked. The deck ran
   on 36 of the slice's 156 windows and 330 of the top's 1,650. Markers in
   rules that stock blocks break too are not judged (22,250 in 10 rules for
-  the slice, 287,420 in 15 rules for the top). Review draws on other seeds
-  (``runs/drc_draws.rst``) were run on the frozen layouts, not on those of
-  the release.
+  the slice, 287,420 in 15 rules for the top). Review draws on four other
+  seeds a level, with a sign-off draw, covered 76 of the slice's windows
+  and 882 of the top's on the release layouts with no judged marker
+  (``runs/drc_draws.rst``). The other windows were not checked.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins and no device was extracted. The top traced the slice to its
   pins only, and the SRAM is a black box taken as its LEF pins.
