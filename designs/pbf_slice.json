@@ -68,7 +68,7 @@
       "+test=ring,ring_backpressure +seed=8",
       "+test=core_reset,read_after_clear +seed=9",
       "+test=ring_reset,ring_release,core_reset_pair +seed=10",
-      "+test=overwrite +seed=11",
+      "+test=overwrite,core_reset_gap +seed=11",
       "+test=cases"
     ],
     "data": [
