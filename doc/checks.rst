@@ -120,19 +120,23 @@ Four-state reset
 The RTL starts with every register unknown. The inputs stay unknown until
 1 ns and then take known values with both resets asserted. The clocks start
 at 2 ns, at their functional periods. ``core_rst_n`` is released at 40 ns and
-``ring_rst_n`` at 43 ns. From the first rising edge of each clock with its
-reset low, the bench samples these outputs at every falling edge:
+``ring_rst_n`` at 43 ns. At the top, from the fourth rising edge of each
+clock that samples its reset low, the bench samples these outputs at every
+falling edge of that clock. The slice's reset ports take the level that the
+top has already synchronized, so there the bench samples from the first
+such edge, and the source, credit and bank response outputs from the second:
 
 ================= ==================================================
 Level             Outputs that must be known
 ================= ==================================================
 top               ``eng<e>_req_ready``, ``eng<e>_rsp_valid``,
-                  ``ring_out_valid``, and ``eng<e>_rsp_status`` while
-                  ``eng<e>_rsp_valid`` is high
+                  ``ring_out_valid``, ``ring_in_ready``, and
+                  ``eng<e>_rsp_status`` while ``eng<e>_rsp_valid`` is
+                  high
 slice             ``eng_req_ready``, ``eng_rsp_valid``,
-                  ``ring_out_valid``, ``src_valid``, ``bank_credit``,
-                  ``bank_rsp_valid``, and the status of a valid engine
-                  or bank response
+                  ``ring_out_valid``, ``ring_in_ready``, ``src_valid``,
+                  ``bank_credit``, ``bank_rsp_valid``, and the status
+                  of a valid engine or bank response
 ================= ==================================================
 
 Outputs that are never checked could still pass on an idle design, so the

@@ -323,5 +323,5 @@ data that settles within one core period is stable when it is captured. In
 4000 ps port budget on ``core_clk`` and is read by the ring node.
 
 There is no false path, multicycle path or clock group inside one clock.
-The only other exceptions are the bounds on the top's reset inputs and the
-case analysis on ``scan_en`` and ``test_mode``.
+The only other exception is the case analysis on ``scan_en`` and
+``test_mode``.

@@ -69,14 +69,9 @@ table make the files of one level on their own.
 
 The technology set-up (``make tech``, ``flow/tech/noslvt.py``) writes the
 ASAP7 library set without SLVT cells to ``build/tech/``, and every step of
-both levels reads it. The Vt mix of the final netlists is:
-
-========= ========== ========= ==========================
-Level     SLVT cells RVT share Run
-========= ========== ========= ==========================
-pbf_slice none       88.2%     ``runs/vt_mix.rst``
-pbf       none       81.7%     ``runs/vt_mix.rst``
-========= ========== ========= ==========================
+both levels reads it. Neither level's final netlist holds an SLVT cell; the
+Vt mix of both, by cells and by area, is in ``runs/vt_mix.rst``, which
+``make vt-mix`` writes from the build and which names its commit.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -428,8 +423,8 @@ Clocks
        to the eight slices' clock pins and the spine's registers. Inside
        each slice a tree of LVT buffers from a ``BUFx12f_ASAP7_75t_L`` root.
    * - ``ring_clk``
-     - 10 ns
-     - 10 ns
+     - 10 ns within 1%
+     - 10 ns within 1%
      - From the port beside ``core_clk``, a tree of its own in the same step,
        to the slices' ring nodes and the top's ring reset stages.
 
@@ -493,16 +488,20 @@ A reset of one domain alone, in mid-traffic:
      - ``core_rst_n`` alone
      - ``ring_rst_n`` alone
    * - Traffic
-     - From the edge at which the level asserts, no request is taken and no
-       response offered. Commands taken and not yet answered are dropped
-       without a response, and the engines must count them as lost.
+     - After the edge at which the level asserts (the fourth edge at which
+       ``core_rst_n`` is sampled low), no request is taken and no response
+       offered. A command taken at that edge is dropped. Commands taken and
+       not yet answered are dropped without a response, and the engines must
+       count them as lost.
      - Packets in the ring are dropped. ``ring_out_valid`` and
        ``ring_in_ready`` are low from the edge at which the level asserts
        until release.
    * - SRAM
      - Contents are kept. A word that a dropped command addressed holds
        either its old value or the value that the command would have
-       written.
+       written. Where several dropped commands addressed one word, it holds
+       the outcome of some of them in a serial order that keeps each
+       engine's issue order, each engine's taking effect up to some point.
      - Kept. The core keeps running.
    * - Counters and error flags
      - Cleared.
@@ -510,15 +509,19 @@ A reset of one domain alone, in mid-traffic:
    * - LIMIT
      - Keeps its value in the ring. The core's copy restarts at
        ``ROB_DEPTH`` (32) and returns to the ring's value within 8
-       ``ring_clk`` cycles after the core leaves reset.
+       ``ring_clk`` cycles after the core leaves reset. In between it may
+       show an earlier value of LIMIT.
      - Returns to ``ROB_DEPTH``. The core keeps the limit it had, and its
        copy follows within 8 ``ring_clk`` cycles after the ring leaves
-       reset.
+       reset. A LIMIT write that left its node less than 8 ``ring_clk``
+       cycles before the ring's reset level asserted may not reach the
+       core.
    * - Ring access to ERRORS, READS, WRITES or ATOMICS
      - From at most 4 ``ring_clk`` cycles after ``core_rst_n`` falls until
        the core's first copy reaches the ring (within 8 ``ring_clk``
        cycles after the core leaves reset), the access returns the error
-       bit and clears nothing.
+       bit and clears nothing. Every core reset, however short, is refused
+       for at least one ``ring_clk`` cycle.
      - After release, the access returns the error bit and clears nothing
        until the ring has its first copy from the core (within 8
        ``ring_clk`` cycles, if the core is not in reset). A clear not yet

@@ -25,8 +25,8 @@ Clocks and resets
        but the ring.
    * - ``ring_clk``
      - clock
-     - 10 ns, asynchronous to ``core_clk``. Clocks the ring nodes and the ring
-       reset synchronizer.
+     - 10 ns within 1%, asynchronous to ``core_clk``. Clocks the ring nodes
+       and the ring reset synchronizer.
    * - ``core_rst_n``
      - asynchronous, active low
      - Resets the core domain.
@@ -284,15 +284,16 @@ Where requests meet
        requests. The engine's ingress holds the command.
    * - Ingress full
      - ``req_ready`` is low until the ingress can take one more command even
-       if the crossbar refuses every cycle.
+       if the crossbar refuses every cycle. The ingress holds three
+       commands, the source register included.
    * - ROB full
      - ``req_ready`` is low while all ``ROB_DEPTH`` entries are busy. An
        entry is busy from the edge that takes the command to the edge at
        which the engine takes its response.
    * - Outstanding limit reached
-     - ``req_ready`` is low while the number of commands taken and not yet
-       answered to the engine equals or exceeds the limit (ring register
-       LIMIT).
+     - ``req_ready`` is low while the number of commands taken whose
+       responses the engine has not yet taken equals or exceeds the limit
+       (ring register LIMIT).
    * - Response queue full
      - The bank stops issuing until its response queue drains; commands wait
        in the bank queue.
@@ -306,23 +307,27 @@ Where requests meet
        packet left its node. An access to one of these registers that
        reaches its node while an earlier clear of the same register is not
        yet shown in the core's copy waits there until it is (at most 12
-       ``ring_clk`` cycles from the cycle in which it is the oldest packet in
-       its node). A read therefore never returns a value from
-       before a clear, and a second clear is sent only once the first has
+       ``ring_clk`` cycles in which it is the oldest packet of its node, not
+       counting the cycle in which it is offered to the node). A read
+       therefore never returns a value from before a clear, and a second
+       clear is sent only once the first has
        taken effect. The same wait can follow a core or ring reset, for a
        clear that was written before it. A clear takes effect in the core
        exactly once, within 8 ``ring_clk`` cycles of leaving its node;
        commands that complete in that window may or may not be counted.
-       A LIMIT write takes effect in the core within 8 ``ring_clk`` cycles;
-       until then the old limit applies.
+       A LIMIT write takes effect in the core within 8 ``ring_clk`` cycles of
+       leaving its node; until then the old limit applies.
    * - Core reset alone, in mid-traffic
-     - From the edge at which the core's reset level asserts (see Clocks and
-       resets), no request is taken and no response offered. Commands taken
-       and not yet
-       answered are dropped without a response, and the engines must count
-       them as lost. SRAM contents are kept. A word that a dropped command
-       addressed holds either its value before that command or the value
-       that the command would have written; every other word is unchanged.
+     - After the edge at which the core's reset level asserts (the fourth
+       edge at which ``core_rst_n`` is sampled low), no request is taken and
+       no response offered. A command taken at that edge is dropped. Commands
+       taken and not yet answered are dropped without a response, and the
+       engines must count them as lost. SRAM contents are kept. A word that a
+       dropped command addressed holds either its value before that command
+       or the value that the command would have written; every other word is
+       unchanged. Where several dropped commands addressed one word, it holds
+       the outcome of some of them in a serial order that keeps each
+       engine's issue order, each engine's taking effect up to some point.
        Counters and error flags clear. The ring keeps running and LIMIT
        keeps its value. The ring sees the core reset at most 4 ``ring_clk``
        cycles after ``core_rst_n`` falls; from then until the core has left
@@ -332,9 +337,11 @@ Where requests meet
        that was waiting for a clear ends so too. A clear
        that reaches its node before the ring sees the reset returns without
        the error bit, and clears nothing that is counted after the core
-       leaves reset. The core's copy of LIMIT restarts at ``ROB_DEPTH`` and
-       returns to the ring's value within 8 ``ring_clk`` cycles after the
-       core leaves reset.
+       leaves reset. Every core reset, however short, is refused for at least
+       one ``ring_clk`` cycle. The core's copy of LIMIT restarts at
+       ``ROB_DEPTH`` and returns to the ring's value within 8 ``ring_clk``
+       cycles after the core leaves reset. In between it may show an earlier
+       value of LIMIT.
    * - Ring reset alone, in mid-traffic
      - Packets in the ring are dropped. ``ring_out_valid`` and
        ``ring_in_ready`` are low from the edge at which the ring's reset level
@@ -346,7 +353,9 @@ Where requests meet
        an access to ERRORS, READS, WRITES or ATOMICS returns the error bit
        and clears nothing until the ring has its first copy from the core
        (within 8 ``ring_clk`` cycles, if the core is not in reset). A clear
-       that was not yet delivered to the core may be lost.
+       that was not yet delivered to the core may be lost. A LIMIT write that
+       left its node less than 8 ``ring_clk`` cycles before the ring's reset
+       level asserted may not reach the core.
    * - First cycle after a reset
      - A request offered in the first cycle in which ``req_ready`` is high
        again is taken and answered as at any other time. A ring packet
@@ -396,7 +405,8 @@ register waits for both.
      - Set by the node that performed the access
    * - 41
      - error
-     - Set by that node when the access failed
+     - Written by the node that performs the access, with its outcome. A
+       packet that no node serves keeps the bit it came with.
    * - 40
      - write
      - 1 write, 0 read

@@ -111,7 +111,7 @@ What it leaves out:
 * Round robin. Any waiting source may win, which covers round robin and
   every other choice, but does not check fairness.
 * The outstanding-command limit, which acts like a smaller ROB.
-* Full depths. The ingress FIFO has one entry instead of two or three, the
+* Full depths. The ingress FIFO has one entry instead of two, the
   bank has two credits instead of four, the response queue one entry
   instead of five, and the ROB three entries. The ROB is still deeper than
   the ingress FIFO and source register together, so only the FIFO term of

@@ -148,7 +148,8 @@ Flow control and queue depths
 -----------------------------
 
 *Ingress.* The engine port cannot wait for the one-cycle grant, so requests
-enter a small FIFO that feeds the source register. ``req_ready`` is a
+enter a two-entry FIFO that feeds the source register, so the ingress holds
+three commands. ``req_ready`` is a
 register, low when the FIFO could not take one more command if no grant
 came, when no ROB entry is free, or at the outstanding limit.
 
