@@ -86,7 +86,7 @@ it gave; it names the run in ``runs/`` or the testbench run (``+test=NAME``).
        simulation; the read register loads only after a read.
      - ``+test=overwrite`` (ones, then zeros, by full and partial writes);
        the same runs at gate level.
-     - partly: ``+test=overwrite`` passes on the RTL and, with every other run, on both synthesized netlists from three random starts and all ones; runs on the final netlists not done yet
+     - passes: ``+test=overwrite`` passes on the RTL and, with every other run, on both levels' synthesized and final netlists from three random starts and all ones (``runs/signoff_clean_3.rst``, and the slice's in ``runs/signoff_slice_1.rst``)
    * - R7
      - serious
      - The control limit had copies in both reset domains moved only by a
