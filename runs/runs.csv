@@ -70,3 +70,4 @@ eco,pbf,c9deda1,-137,,-45,0,0,,,coupled attempt 4; router's coupled figures; pla
 eco,pbf,e6f610a,-274,,0,,0,,,coupled attempt 5: hold repair alone on coupled timing on the release layout; 1255 hold cells; router's figures; plain setup +5.0 ps by the router; see runs/crosstalk_5.rst
 signoff,pbf_slice,64bc890,3,0,10,,0,2490,12966,make signoff from a clean checkout with --release; SIGNOFF PASS 29 checks; record 18 of 18; release 1.1; layout byte for byte release 1.0's; coupled check nine listed misses open; see runs/signoff_clean_3.rst
 signoff,pbf,64bc890,5,0,8,,0,2963,24665,make signoff from a clean checkout with --release; SIGNOFF PASS 30 checks; record 17 of 17; release 1.1; layout byte for byte release 1.0's; see runs/signoff_clean_3.rst
+signoff,pbf_slice,a23841c,3,0,10,,0,2490,12966,slice sign-off with --release after its bench took core_reset_gap in run 11 as at the top; SIGNOFF PASS 29 checks; record 18 of 18; gatesim 24 of 24; mutants 29 of 30 and 20 of 20; see runs/signoff_slice_1.rst
