@@ -148,10 +148,10 @@ Flow control and queue depths
 -----------------------------
 
 *Ingress.* The engine port cannot wait for the one-cycle grant, so requests
-enter a two-entry FIFO that feeds the source register, so the ingress holds
-three commands. ``req_ready`` is a
-register, low when the FIFO could not take one more command if no grant
-came, when no ROB entry is free, or at the outstanding limit.
+enter a two-entry FIFO that feeds the source register; the ingress holds
+three commands. ``req_ready`` is a register, low when the FIFO could not
+take one more command if no grant came, when no ROB entry is free, or at
+the outstanding limit.
 
 *Credits.* A grant at edge 2 uses a bank-queue entry, which is written at
 edge 3 and freed at issue (edge 4). The slice returns the credit through a
