@@ -4,8 +4,9 @@ Project checks
 The sign-off command judges the testbench, timing, power and the layout
 rules. It does not shift the scan chains, start the design from unknown
 values, read the threshold-voltage mix of a placed netlist, measure where
-the slices sit at the top, time the two levels flat or time coupling
-between wires. We hold those rules with six checks of our own.
+the slices sit at the top, time the two levels flat, time coupling between
+wires or hold the ports to the interface's tables. We hold those rules with
+seven checks of our own.
 Each prints a PASS or FAIL line for every figure it measures and exits
 non-zero on a failure, and also when a file, a tool or a line of its input
 can't be read or a run does not finish. Each has a test target that feeds it
@@ -32,6 +33,14 @@ reason. Logs and copies go to ``build/checks``.
      - RTL of the top and of the slice alone
      - ``make xcheck-test``: the ingress without the reset of its
        outstanding count
+   * - ``make ports``
+     - every port of each level by name and width, and by direction where
+       the interface gives one, as in the port tables of the interface
+     - synthesized netlists of both levels, or any other netlist of each
+     - ``make ports-test``: the slice with ``ring_in_data`` one bit wider,
+       the top with ``ring_out_data`` one bit wider, an engine's ready
+       turned into an input, one port missing and one extra, and an
+       interface whose width cell can't be read
    * - ``make vt-mix``
      - no SLVT cell, and at least 30% RVT cells in every netlist
      - synthesized netlists, placed and final netlists and GDS where they
@@ -64,8 +73,8 @@ reason. Logs and copies go to ``build/checks``.
        garbled figure, a missing figure, an unfinished session and a
        netlist that is not the database's
 
-CI runs the first four and their tests on the RTL and the placed slice, in
-about 12 seconds. The top is not placed in CI, so its scan shift and figures
+CI runs the first five and their tests on the RTL, the synthesized
+netlists and the placed slice, in about 12 seconds. The top is not placed in CI, so its scan shift and figures
 run only by hand, in about 6 seconds more. Flat timing needs both sign-off
 runs, so it runs by hand or in ``make signoff`` (about 30 seconds for both
 corners), while CI runs its test, which needs neither. The same holds for
@@ -147,6 +156,28 @@ responses. One ring read goes round the ring. The slice alone takes one
 engine write out through its source port and back as a ROB write, and serves
 a write and a read from another engine in its bank. Responses are taken
 three cycles in four, and not at all during reset.
+
+Ports
+-----
+
+The RTL, the bench and the model take their widths from the same package
+(``rtl/pbf_pkg.sv``), so a width that is wrong there changes the design and
+the bench alike, and every run still passes. The check therefore reads the
+widths from the interface instead. It takes the Clocks and resets table
+(inputs of one bit), the Top ports table, with ``eng<e>_`` expanded for the
+engines that the section's first line gives (0 to 7), and the Slice ports table,
+whose names carry their widths (``ring_in_data[42:0]``) and whose
+``eng_req_*`` and ``eng_rsp_*`` stand for the top's engine ports. Every
+port of the netlist must be in the table and every port of the table in the
+netlist, with the same width and, where the table gives one, the same
+direction. The slice's table gives no direction but for the engine side, so
+the slice's other directions are not judged here. A table row or name that
+it can't read fails the check, as does a netlist without the module or with
+a port in its header but no declaration.
+
+``make ports`` reads ``build/pbf_slice/synth/pbf_slice.v`` and
+``build/pbf/synth/pbf.v``. ``PORTS_SLICE`` and ``PORTS_TOP`` name other
+netlists, for example the final ones (``6_final.v``).
 
 Vt mix
 ------

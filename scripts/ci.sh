@@ -49,6 +49,10 @@ step views-slice make views-slice
 step synth-top make synth-top
 step early-top make early-top
 
+# Ports of both synthesized netlists against the interface's tables, and the
+# check's refusal of faulty ports
+step ports make ports ports-test
+
 # The project's own checks on the RTL and the placed slice, each with its
 # refusal of a faulty input
 step xcheck make xcheck xcheck-test
