@@ -74,8 +74,9 @@ reason. Logs and copies go to ``build/checks``.
        netlist that is not the database's
 
 CI runs the first five and their tests on the RTL, the synthesized
-netlists and the placed slice, in about 12 seconds. The top is not placed in CI, so its scan shift and figures
-run only by hand, in about 6 seconds more. Flat timing needs both sign-off
+netlists and the placed slice, in about 12 seconds. The top is not placed
+in CI, so its scan shift and figures run only by hand, in about 6 seconds
+more. Flat timing needs both sign-off
 runs, so it runs by hand or in ``make signoff`` (about 30 seconds for both
 corners), while CI runs its test, which needs neither. The same holds for
 the coupling check, which takes about a minute.
@@ -165,8 +166,8 @@ The RTL, the bench and the model take their widths from the same package
 the bench alike, and every run still passes. The check therefore reads the
 widths from the interface instead. It takes the Clocks and resets table
 (inputs of one bit), the Top ports table, with ``eng<e>_`` expanded for the
-engines that the section's first line gives (0 to 7), and the Slice ports table,
-whose names carry their widths (``ring_in_data[42:0]``) and whose
+engines that the section's first line gives (0 to 7), and the Slice ports
+table, whose names carry their widths (``ring_in_data[42:0]``) and whose
 ``eng_req_*`` and ``eng_rsp_*`` stand for the top's engine ports. Every
 port of the netlist must be in the table and every port of the table in the
 netlist, with the same width and, where the table gives one, the same
