@@ -8,7 +8,10 @@ is seen at the ports of the top (``pbf``) and of the slice (``pbf_slice``),
 the register map of the ring, and the outcome wherever requests can meet on
 one word or one resource. Every number that verification needs is here.
 
-Widths and encodings are defined once in ``rtl/pbf_pkg.sv``.
+The tables of this document define every width and encoding seen at the
+ports, and the RTL's package (``rtl/pbf_pkg.sv``) follows them. ``ROB_DEPTH``,
+the number of reorder entries of each engine, is 32 in this design; the
+architecture allows 8 to 32, and IDENTITY reports it.
 
 Clocks and resets
 -----------------
