@@ -149,6 +149,11 @@ slice             ``eng_req_ready``, ``eng_rsp_valid``,
                   of a valid engine or bank response
 ================= ==================================================
 
+This bench (``tb/xcheck_tb.sv``) is a locked file and imports the RTL's
+package for its port widths and for the opcodes and the ring packet that
+it drives. It judges no value or encoding at the ports, only whether the
+outputs above are known and whether every command is answered.
+
 Outputs that are never checked could still pass on an idle design, so the
 bench sends traffic and fails unless every response arrives. At the top,
 each engine writes a word in the next engine's bank, reads it, adds 5 to
@@ -161,20 +166,21 @@ three cycles in four, and not at all during reset.
 Ports
 -----
 
-The RTL, the bench and the model take their widths from the same package
-(``rtl/pbf_pkg.sv``), so a width that is wrong there changes the design and
-the bench alike, and every run still passes. The check therefore reads the
-widths from the interface instead. It takes the Clocks and resets table
-(inputs of one bit), the Top ports table, with ``eng<e>_`` expanded for the
-engines that the section's first line gives (0 to 7), and the Slice ports
-table, whose names carry their widths (``ring_in_data[42:0]``) and whose
-``eng_req_*`` and ``eng_rsp_*`` stand for the top's engine ports. Every
-port of the netlist must be in the table and every port of the table in the
-netlist, with the same width and, where the table gives one, the same
-direction. The slice's table gives no direction but for the engine side, so
-the slice's other directions are not judged here. A table row or name that
-it can't read fails the check, as does a netlist without the module or with
-a port in its header but no declaration.
+The check reads every width from the interface's tables and none from the
+RTL's package (``rtl/pbf_pkg.sv``), as the bench does, and it also reads the
+slice's ports, whose widths the bench at the top's ports cannot see. It
+takes the Clocks and resets table (inputs of one bit), the Top ports table,
+with ``eng<e>_`` expanded for the engines that the section's first line
+gives (0 to 7), and the Slice ports table, whose names carry their widths
+(``ring_in_data[42:0]``) and whose ``eng_req_*`` and ``eng_rsp_*`` stand for
+the top's engine ports. Every port of the netlist must be in the table and
+every port of the table in the netlist, with the same width and, where the
+table gives one, the same direction. The slice's table gives no direction
+but for the engine side, so the slice's other directions are not judged
+here. A table row or name that it can't read fails the check, as does a
+netlist without the module or with a port in its header but no declaration.
+The check holds names, widths and directions only: the layout of the slice's
+crossbar payloads, which the top's ports do not show, is held by no check.
 
 ``make ports`` reads ``build/pbf_slice/synth/pbf_slice.v`` and
 ``build/pbf/synth/pbf.v``. ``PORTS_SLICE`` and ``PORTS_TOP`` name other

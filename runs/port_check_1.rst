@@ -53,14 +53,17 @@ The ports step of the CI run with the 33-bit field printed::
     FAIL pbf: ring_out_data is 44 bits wide, the interface gives 43
     FAIL ports of pbf: 114 in the netlist, 114 in the interface (114 with a direction), 2 failures
 
-Still open
-----------
+Open at this run
+----------------
+
+From commit 8a70e01 the bench takes its widths and encodings from the
+interface, and the swap below fails every run (``runs/package_faults_1.rst``).
 
 The check holds widths, names and, where the interface gives them,
 directions. It does not hold the layout of the ring packet or any other
 encoding. With ``hop`` and ``address`` swapped in the package's ring
 packet, the hop sits in bits 35:32 at the ports and the address in 39:36,
 against the interface's 39:36 and 35:32, and the bench still passed every
-run. No check of the project fails on that fault. The slice's table gives
+run. No check of the project failed on that fault. The slice's table gives
 directions only for the engine side, so the slice's other port directions
 are not judged.
