@@ -1,14 +1,15 @@
 Faults in the RTL's package against the bench
 =============================================
 
-Until commit 3233bb9 the bench and the reference model imported the RTL's
+Up to commit 3233bb9 the bench and the reference model imported the RTL's
 package (``rtl/pbf_pkg.sv``), so every opcode, status code, register
 number, identity code, field position and width that they drove or expected
 was the RTL's own and moved with any fault in the package. With the identity
-code changed from ``16'h0B0F`` to ``16'h0B0E`` there, a read of IDENTITY at
-slice 0 left the ring with data ``0x0B0E2000`` and the bench passed 16 of 16
-items; with the ring packet's ``hop`` and ``address`` fields swapped it also
-passed 16 of 16 (``runs/port_check_1.rst``).
+code changed from ``16'h0B0F`` to ``16'h0B0E`` there, the bench passed 16 of
+16 items (sign-off command, bench only, at 3233bb9 with that one change; its
+lock item failed, since the lock now holds the new bench and model); with
+the ring packet's ``hop`` and ``address`` fields swapped it also passed 16 of
+16 (``runs/port_check_1.rst``).
 
 From commit 8a70e01 the model's package (``model/pbf_ref_pkg.sv``) declares
 the port widths, the address map, the reorder depth range, the opcodes, the
@@ -84,6 +85,16 @@ the run (two-state, workload run, top)::
     RING_DATA_W = 33:     ring read of slice 0 register 0: packet 00090bc2c23 returned 1000b0f2000, expected 4800b0f2000
     IDENTITY_CODE 0B0E:   ring read of slice 0 register 0: packet 00090bc2c23 returned 4800b0e2000, expected 4800b0f2000
     hop/address swapped:  ring read of slice 0 register 0: packet 00090bc2c23 returned 4080b0f2000, expected 4800b0f2000
+
+CI
+--
+
+``.ci/run`` from a fresh clone with an empty home folder ran its 20 steps.
+At commit d8cde4c it passed all 20. At d8cde4c with the identity code
+changed to ``16'h0B0E`` it failed two, ``function`` (the sign-off command's
+bench, coverage and mutants at the top: bench, coverage and mutants failed)
+and ``sim`` (the four-state runs), and passed the other 18, ``ports``
+among them, since no width changed.
 
 Sign-off runs on the unchanged RTL
 ----------------------------------
